@@ -260,16 +260,24 @@ Layer  Direction   Width um   Pitch um   Use
 =====  ==========  =========  =========  ==============================================
 M1     horizontal  0.018      0.54       rails on every row
 M2     horizontal  0.018      0.54       rails on every row
-M5     vertical    0.12       5.4        straps over logic and macros, reach M4 macro pins
+M5     vertical    0.12       1.35       straps over logic and macros, reach M4 macro pins
 M6     horizontal  0.288      5.4        straps over logic and macros
-M7     vertical    0.544      10.8       mesh
-M8     horizontal  1.6        20.0       mesh, power only
-M9     vertical    1.6        20.0       mesh, power only, block supply pins
+M7     vertical    0.544      5.4        mesh
+M8     horizontal  2.0        5.0        mesh, power only
+M9     vertical    2.0        5.0        mesh, power only, block supply pins
 =====  ==========  =========  =========  ==============================================
 
 The M5 straps start half a pitch (2.7 um) in from the west edge. At 0.3 um,
 the first ``VSS`` strap's via stack on every rail stood 0.048 um from the end
 of an M4 pin, and detailed routing stopped on those markers (run 007).
+
+The pitches above M5 and of M5 come from the drop study of run 013. Run 011's
+grid (M5 at 5.4 um, M7 at 10.8 um, M8 and M9 1.6 um wide at 20 um) read
+12.99% on ``VDD`` and 14.73% on ``VSS`` from the bumps. Most of it arose in
+spreading a bump's current through the thin M8 and M9, so they now fill 80%
+of their area at the deck's 2.0 um maximum width. The rest came from the rails
+of the short rows in the macro channels, which the 1.35 um M5 pitch reaches
+within 0.7 um of every end. The denser M5 takes 22.6% of its routing resource.
 
 pdngen leaves V6 cuts 34 nm apart, where the rule deck asks for 45 nm, so the
 M6 to M7 connection has a cut pitch of 0.078 um. The M8 to M9 connection has
@@ -279,9 +287,10 @@ makes small pins where rails and straps meet the die edge on every layer, so
 ``flow/pdn_pins.tcl`` rebuilds the supply pins from the M9 straps alone.
 
 Static drop is judged from supply bumps, not from every strap. Each rail has
-bumps on a 40 um grid, four rows centred on the die and six columns on every
-second M9 strap of the rail, with the ``VSS`` columns between the ``VDD``
-ones. ``make bump-sites`` prints the points from the floorplan
+bumps on a 40 um grid, four rows centred on the die and six columns. The
+``VDD`` columns are the first ``VDD`` M9 strap and the straps 40 um apart
+from it, and each ``VSS`` column is the ``VSS`` strap nearest to the midpoint
+between two ``VDD`` columns. ``make bump-sites`` prints the points from the floorplan
 (``scripts/bump_sites.tcl``), and they stand under ``[power]`` in the
 sign-off configuration.
 Buffers that repair adds after the grid is built are joined to the supplies by
@@ -484,12 +493,15 @@ clock tree  ``PRE_CTS_TCL``, ``POST_CTS_TCL``              ``flow/cts_pre.tcl``,
 \           ``CTS_BUF_LIST``                              ``build/tech/clock_cells.txt``
 \           ``HOLD_BUF_CELL``                             ``build/tech/hold_cells.txt``
 \           ``HOLD_SLACK_MARGIN``                         5 ps, at the clock tree and global routing
+\           ``SETUP_SLACK_MARGIN``                        20 ps, at the clock tree and global routing
+                                                          (run 011 read 30 ps worse after extraction)
 repair      ``SLEW_MARGIN``, ``CAP_MARGIN``               15%, 10% under the limits (run 010 missed by up
                                                           to 12.5% after extraction)
 routing     ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``  M2, M7 (M8 and M9 carry power only)
 \           ``DETAILED_ROUTE_END_ITERATION``              30, so that markers that the router cannot clear
                                                           reach sign-off rather than holding the run
 ECO         ``LPD_ECO_HOLD_MARGIN``                       10 ps, against extracted parasitics
+\           ``LPD_ECO_SETUP_MARGIN``                      10 ps (run 011 lost 11 ps in the reroute)
 ==========  ============================================  ===============================================
 
 9. Checks

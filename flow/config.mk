@@ -70,6 +70,9 @@ export PRE_CTS_TCL        = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL       = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN  = 5
+# Setup read 30 ps worse after extraction of the routed block than at global
+# routing (run 011), so the tree and global-route repairs aim 20 ps above it.
+export SETUP_SLACK_MARGIN = 20
 
 # ---------------------------------------------------------------- repair
 # Extracted slews ran up to 12.5% over the estimates of the repair stages
@@ -90,6 +93,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # The ECO routes every net again from its guides, so it repairs hold to
 # 10 ps, above the flow's margin, to leave room for the new routes.
 export LPD_ECO_HOLD_MARGIN = 10
+# Rerouting every net after the repair took 11 ps of setup back (run 011).
+export LPD_ECO_SETUP_MARGIN = 10
 
 # ---------------------------------------------------------------- cell lists
 # Written by flow/tech_setup.tcl before the flow starts.

@@ -65,7 +65,7 @@ pin_access
 global_route
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 0 -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $::env(LPD_ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(LPD_ECO_HOLD_MARGIN) -verbose
 slack_summary "repaired before legalizing"
