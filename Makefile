@@ -194,11 +194,16 @@ clean-flow:
 # The whole flow from a clean build to GDS, the ECO included, every sign-off
 # check in both modes with its figures recorded in runs/signoff.csv, then the
 # project's own checks. Both parts run even if the first fails.
+# signoff-resume does the same from the stages already built, after a change
+# to a later stage's scripts.
 SIGNOFF_OUT := $(BUILD)/signoff/rusel_lpd
 
-.PHONY: signoff
+.PHONY: signoff signoff-resume
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) signoff-resume
+
+signoff-resume:
 	$(MAKE) final
 	status=0; \
 	signoff run signoff/rusel_lpd.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record || status=1; \

@@ -502,6 +502,7 @@ routing     ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``  M2, M7 (M8 and M9 carr
                                                           reach sign-off rather than holding the run
 ECO         ``LPD_ECO_HOLD_MARGIN``                       10 ps, against extracted parasitics
 \           ``LPD_ECO_SETUP_MARGIN``                      10 ps (run 011 lost 11 ps in the reroute)
+\           ``LPD_ECO_CLOCK_SLEW``                        60 ps at SS on flop clock pins (section 10)
 ==========  ============================================  ===============================================
 
 9. Checks
@@ -556,26 +557,42 @@ routing writes a newer database. It runs in three sessions.
 ``flow/eco_extract.tcl`` extracts the parasitics with the platform's rules,
 since extraction drops the router's patches from the database in memory.
 ``flow/eco.tcl`` then reads the routed database afresh with that SPEF at both
-corners, repairs it and ends with a global route. ``flow/eco_route.tcl``
-routes the result in detail from the guides written there and restores fill.
+corners, repairs it and ends with an incremental global route.
+``flow/eco_route.tcl`` routes the changed nets in detail from the guides
+written there and restores fill.
 
-- Setup is repaired by sizing alone, and hold by buffers to a margin of
-  10 ps (``LPD_ECO_HOLD_MARGIN``), twice that of the other stages, because
-  every net is routed again afterwards. Nets that the repair changes are
+- Setup is repaired by sizing alone to a margin of 10 ps
+  (``LPD_ECO_SETUP_MARGIN``), and hold by buffers to 10 ps
+  (``LPD_ECO_HOLD_MARGIN``), twice that of the other stages, because the
+  changed nets are routed afterwards. Nets that the repair changes are
   estimated from global routes. The other moves of the repair (buffering,
   pin swaps, cloning) stop on a routed database with RSZ-0074, because a
   routed net has no global route to rebuild its estimate from.
-- The global router starts empty, since it skips routed nets, and follows
-  each net that the repair changes.
+- Between the two repairs, a leaf clock net whose flop clock pins exceed
+  60 ps at the slow corner (``LPD_ECO_CLOCK_SLEW``) is split
+  (``flow/eco_clock_slew.tcl``, ``flow/clock_split.tcl``): its far group of
+  sinks gets a buffer of the driver's type at the group's centre, fed from
+  the driver's input net, which routes on M4 and above. Where the driver's
+  own slew is most of the sinks' slew, the driver is sized up instead. Leaf
+  nets route from M2 like signals, and in run 011 a group of five flops 25 um
+  from its buffer, reached around a payload SRAM, read 62.7 ps at TT against
+  sign-off's 60 ps, where no buffer size brought it under 55 ps.
+- The global router takes the routed nets from their wires and follows each
+  net that the repair changes.
 - New and resized cells are legalized with every other cell locked. Where
   they find no room, all cells may move, with a warning (FLW-0965).
 - The repair removes the wires of the nets that it rebuilds, and ending the
-  incremental global route removes every other signal wire (FLW-0967 counts
-  those left, and was 0 on the trial block). Every signal net is therefore
-  routed again in detail from its guide, as after the flow's own global
-  route, and that routing runs in a fresh session from the written database.
-  Run 010 routed in the repair session and stopped on a scan input beside a
-  new hold buffer (DRT-1231, no access point).
+  incremental global route removes them from every net that it holds as
+  changed. ``pin_access`` marks every net so, and in run 011, which called it
+  in this session, no signal net kept its wire (FLW-0967) and the ECO routed
+  the whole block again (100 minutes). The session therefore calls neither
+  ``pin_access`` nor a full global route, and FLW-0966 warns of any unchanged
+  net that loses its wire. On run 011's database this kept 46,870 of 49,653
+  signal nets routed. Detailed routing runs in a fresh session from the
+  written database, keeps the wired nets through its first three iterations
+  and routes the rest from their guides. Run 010 routed in the repair session
+  and stopped on a scan input beside a new hold buffer (DRT-1231, no access
+  point).
 - Fill goes back, and the result replaces ``5_route.odb``, from which
   ``final`` continues.
 

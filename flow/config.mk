@@ -90,11 +90,15 @@ export MAX_ROUTING_LAYER  = M7
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ---------------------------------------------------------------- timing ECO
-# The ECO routes every net again from its guides, so it repairs hold to
-# 10 ps, above the flow's margin, to leave room for the new routes.
-export LPD_ECO_HOLD_MARGIN = 10
-# Rerouting every net after the repair took 11 ps of setup back (run 011).
+# The ECO repairs against the extracted block, and the nets it changes are
+# routed afterwards, so it aims above the flow's margins. Run 011, which
+# routed every net again, lost 11 ps of setup after its repair.
+export LPD_ECO_HOLD_MARGIN  = 10
 export LPD_ECO_SETUP_MARGIN = 10
+# Sign-off holds clock-pin slew to 60 ps at TT. Wire-dominated leaf nets read
+# at least 1.11 times their TT slew at SS (run 011), so 60 ps at the slow
+# corner keeps them under 54 ps at TT.
+export LPD_ECO_CLOCK_SLEW = 60
 
 # ---------------------------------------------------------------- cell lists
 # Written by flow/tech_setup.tcl before the flow starts.

@@ -51,22 +51,26 @@ foreach inst [$block getInsts] {
     dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set before_net [dict create]
+set before_wired [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set before_net [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} { dict set before_wired [$net getName] 1 }
 }
 
 # ---------------------------------------------------------------- repair
-# The global router starts empty, since it skips routed nets, and then
-# follows each net that the repair changes. Setup is repaired by sizing only:
-# the other moves rebuild routed nets from global routes that they lack
+# The global router takes the routed nets from their wires and then follows
+# each net that the repair changes. Setup is repaired by sizing only: the
+# other moves rebuild routed nets from global routes that they lack
 # (RSZ-0074).
-pin_access
-global_route
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $::env(LPD_ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -verbose
+
+# ---------------------------------------------------------------- clock slew
+source $::env(LPD_FLOW_DIR)/eco_clock_slew.tcl
+
 repair_timing -hold -hold_margin $::env(LPD_ECO_HOLD_MARGIN) -verbose
 slack_summary "repaired before legalizing"
 
@@ -136,18 +140,25 @@ foreach name [dict keys $changed] {
 utl::info FLW 962 "$new_cells new, $resized resized and $moved moved cells; [dict size $changed] nets changed, $unrouted of them still had wires"
 
 # ---------------------------------------------------------------- global route
-# Access points are found again for the cells beside the new ones. Ending
-# the incremental global route removes every signal wire in this OpenROAD,
-# not only those of the changed nets, so detailed routing follows in a
-# session of its own (flow/eco_route.tcl), from the guides written here, as
-# after the flow's own global route. Run 010 routed in this session instead
-# and stopped on a scan input beside a hold buffer (DRT-1231).
-pin_access
+# No pin_access in this session: with it, ending the incremental global
+# route removed the wires of every signal net, not only of the changed ones
+# (run 011). Detailed routing finds the access points itself, in a session
+# of its own (flow/eco_route.tcl), and routes only the nets without wires.
 global_route -end_incremental -verbose
 set wired 0
+set lost 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired }
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+        incr wired
+    } elseif {[dict exists $before_wired $name] && ![dict exists $changed $name]} {
+        incr lost
+    }
 }
 utl::info FLW 967 "$wired signal nets keep wires after global routing"
+if {$lost > 0} {
+    utl::warn FLW 966 "$lost unchanged nets lost their wires and are routed again"
+}
 write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 utl::info FLW 964 "wrote 5_4_eco_grt.odb"

@@ -13,4 +13,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
 file delete $::env(DESIGN_NAME).totCap
-utl::info FLW 960 "extracted $::env(LPD_ECO_IN) into 5_4_eco_in.spef"
+utl::info FLW 978 "extracted $::env(LPD_ECO_IN) into 5_4_eco_in.spef"
