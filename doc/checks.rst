@@ -54,20 +54,20 @@ Target                Reads                               Limit                 
                                                                                     54.7%
 ====================  ==================================  ========================  ====================================  ==============================
 
-On the final database of run 011, before its timing ECO, ``make own-checks``
-gave the results listed below.
+On the final database of run 014, routed and taken through ``finish`` before
+its timing ECO, ``make own-checks`` gave the results listed below.
 
 ====================  ===================================================================
-Target                Result (run 011, before the ECO)
+Target                Result (run 014, before the ECO)
 ====================  ===================================================================
 ``scan-shift``        PASS, 16 chains
 ``reset-x``           PASS, 1,000 link and 94 APB samples, none unknown
-``slvt-share``        PASS, 1,772 of 47,162 cells, 3.8%
-``rc-correlation``    FAIL, M2 capacitance +8.9%; the other layers within 1% in R and 5.3% in C
-``stage-margins``     FAIL at 31 ps, 53.5% placed and 87.5% after the tree; 98.5 and 46.7 ps
-                      needed
+``slvt-share``        PASS, 2,026 of 48,273 cells, 4.2%
+``rc-correlation``    PASS, every layer within 8% (M2 C -6.1%, M5 C -7.2%)
+``stage-margins``     FAIL at 105 and 47 ps, 66.3% placed and 59.9% after the tree; 161.7
+                      and 112.2 ps needed
 ``cell-count``        37,641 cells, 21.6% under the planned 48,000
-``check-floorplan``   PASS, 18 of 18; 53.2% routed utilization
+``check-floorplan``   PASS, 18 of 18; 53.4% routed utilization
 ====================  ===================================================================
 
 2. Methods
@@ -173,7 +173,9 @@ final database before its ECO, needed 98.5 ps after placement and 46.7 ps
 after the tree (53.5% and 87.5% met at 31 ps), and 104.2 and 45.8 ps after
 the ECO, because placement is timed with ideal clocks and repair closes each
 stage to zero. The margins are now 105 and 47 ps. Run 011 meets them by
-construction, so the next full run is the first test of them.
+construction. Run 014, the first test of them, needed 161.7 and 112.2 ps
+before its ECO, because its routes ran longer than the estimates of every
+stage; the margins were left as they are.
 
 2.6 Cell count and chain length
 -------------------------------

@@ -279,6 +279,13 @@ of their area at the deck's 2.0 um maximum width. The rest came from the rails
 of the short rows in the macro channels, which the 1.35 um M5 pitch reaches
 within 0.7 um of every end. The denser M5 takes 22.6% of its routing resource.
 
+Run 014 met the drop limit with this grid (1.29% on ``VDD``, 2.02% on
+``VSS``), but the M2 to M5 via stacks on every rail doubled the detailed
+routing time and lengthened the routes, which brought slew, port-skew and
+setup misses. Run 015 found that the dense M5 straps over the macros alone
+read within 0.1 point of the same drop in the study, so that variant is the
+next to route.
+
 pdngen leaves V6 cuts 34 nm apart, where the rule deck asks for 45 nm, so the
 M6 to M7 connection has a cut pitch of 0.078 um. The M8 to M9 connection has
 one of 0.114 um for the same reason. No M1 to M6 strap enters the keep-out,
@@ -588,7 +595,8 @@ written there and restores fill.
   the whole block again (100 minutes). The session therefore calls neither
   ``pin_access`` nor a full global route, and FLW-0966 warns of any unchanged
   net that loses its wire. On run 011's database this kept 46,870 of 49,653
-  signal nets routed. Detailed routing runs in a fresh session from the
+  signal nets routed, and on run 014's 48,197 (the repair only; the routing
+  after it has not run yet on the block). Detailed routing runs in a fresh session from the
   written database, keeps the wired nets through its first three iterations
   and routes the rest from their guides. Run 010 routed in the repair session
   and stopped on a scan input beside a new hold buffer (DRT-1231, no access

@@ -11,4 +11,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 011_signoff,2026-12-22,d4af216,final after ECO (sign-off),-10.6,-41.3,5.7,0,0,17340
 012_scan_reorder_trial,2026-12-22,ac49ccf,clock tree (trial),,,,,,
 013_grid_study,2026-12-22,ac49ccf,clock tree database (drop proxy),,,,0,,
+014_grid_signoff,2026-12-23,9d36296,final before ECO (sign-off),-33.3,-904.3,-7.3,0,0,17306
 015_grid_study_signoff_power,2026-12-23,74e8f2e,clock tree database (drop proxy),,,,,,
