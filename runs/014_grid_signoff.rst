@@ -85,8 +85,9 @@ its ECO (setup -30.0 ps, hold -5.8 ps, 0 slew misses, port registers within
   85.4 ps after the mean, and 741 of the 1,431 port registers lie more than
   47.05 ps from it.
 - Setup: the worst paths start on that tree and end on gated trees, which
-  arrive earlier. The worst path launches at 346.8 ps and captures behind
-  ``u_header_check.u_head_gate``, so about 50 ps of it is clock skew.
+  arrive earlier. The worst path launches at 346.8 ps and captures at
+  257.0 ps behind ``u_header_check.u_head_gate``, so it loses 89.8 ps to
+  clock skew.
 - Clock-pin slew: 94.2 ps at ``tag_busy`` of tag bank 13, on a leaf of the
   register tree whose seven flops lie 92 um from their buffer.
 
