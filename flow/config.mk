@@ -116,6 +116,9 @@ export LPD_ECO_CLOCK_SLEW = 60
 # margins are those that the flow takes for estimates.
 export LPD_ECO_SLEW_MARGIN = 15
 export LPD_ECO_CAP_MARGIN  = 10
+# The ECO's detailed route is run again after DRT-1231 (a kept net's pin
+# without access point) with that cell's nets unrouted, at most this often.
+export LPD_ECO_ROUTE_ATTEMPTS = 4
 
 # ---------------------------------------------------------------- cell lists
 # Written by flow/tech_setup.tcl before the flow starts.
