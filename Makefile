@@ -17,7 +17,7 @@ REPORTS    := $(WORK_HOME)/reports/asap7/rusel_lpd/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_LIST    := LVT RVT SLVT
 
-.PHONY: all tech synth floorplan place cts route eco final views ci function model ci-flow check-flow check-floorplan early clean-flow bump-sites clock-report
+.PHONY: all tech synth floorplan place cts route eco final views ci function model ci-flow ci-place check-flow check-floorplan early clean-flow bump-sites clock-report
 
 all: place
 
@@ -88,20 +88,26 @@ final: eco
 # ---------------------------------------------------------------- checks
 # Constraints in both modes, supplies and legality of the placed design,
 # then every log of the run for unmatched constraints and unconstrained paths.
+# The two modes run side by side, one thread each.
 check-flow:
 	status=0; \
+	sessions=""; \
 	for mode in func shift; do \
 	  LPD_MODE=$$mode LPD_ODB=$(RESULTS)/3_place.odb LPD_TECH_DIR=$(TECH_DIR) \
-	    openroad -no_splash -exit -log $(LOGS)/check_flow_$$mode.log scripts/check_flow.tcl > /dev/null || status=1; \
+	    openroad -no_splash -exit -log $(LOGS)/check_flow_$$mode.log scripts/check_flow.tcl > /dev/null & \
+	  sessions="$$sessions $$!"; \
 	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
 	sh scripts/check_flow_log.sh $(LOGS)/check_flow_*.log -- $(LOGS)/1_*.log $(LOGS)/2_*.log $(LOGS)/3_*.log && exit $$status
 
 check-floorplan:
 	LPD_ODB=$(CHECK_ODB) LPD_CHAINS=$(RESULTS)/scan_chains.tsv \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
+EARLY_CORES ?= $(NUM_CORES)
+
 early:
-	signoff run signoff/rusel_lpd.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/rusel_lpd.toml --early $(RESULTS)/3_place.odb -j $(EARLY_CORES)
 
 # The supply bumps of signoff/rusel_lpd.toml, from the floorplan's M9 straps.
 bump-sites:
@@ -167,7 +173,22 @@ cell-count:
 	LPD_DB=$(RESULTS)/1_synth.odb openroad -no_splash -exit scripts/cell_count.tcl
 
 # ---------------------------------------------------------------- continuous integration
-ci: function ci-flow
+# The testbench runs beside the flow and takes half the cores. The flow stages
+# are mostly single-threaded, and placement took as long at 4 threads as at 8.
+# The testbench output is printed in one block when it ends.
+CI_FUNCTION_CORES = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+CI_FLOW_CORES     = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - $(NUM_CORES) / 2 : 1 )))
+
+ci:
+	mkdir -p $(BUILD)
+	( $(MAKE) --no-print-directory function NUM_CORES=$(CI_FUNCTION_CORES) > $(BUILD)/ci_function.log 2>&1; \
+	  status=$$?; cat $(BUILD)/ci_function.log; exit $$status ) & \
+	function=$$!; \
+	$(MAKE) --no-print-directory ci-flow FLOW_CORES=$(CI_FLOW_CORES); flow=$$?; \
+	wait $$function; function=$$?; \
+	[ $$function -eq 0 ] || echo "ci: FAIL in make function, see $(BUILD)/ci_function.log"; \
+	[ $$flow -eq 0 ] || echo "ci: FAIL in make ci-flow"; \
+	[ $$function -eq 0 ] && [ $$flow -eq 0 ]
 
 # ---------------------------------------------------------------- function
 # The testbench on the RTL, coverage and mutants, each in its own folder.
@@ -192,13 +213,24 @@ views:
 model:
 	sh model/run.sh
 
-# The flow through global placement and its checks, on a clean build.
+# The flow through global placement and its checks, on a clean build. The
+# stages skip the flow's metric reports and the place report, which no check
+# reads, and write the same placed database as make place. The checks then
+# run side by side: check-flow takes a thread for each mode, and the early
+# run takes the other cores.
+FLOW_CORES ?= $(NUM_CORES)
+
 ci-flow:
 	rm -rf $(WORK_HOME)
-	$(MAKE) place
-	$(MAKE) check-flow
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) --no-print-directory ci-place NUM_CORES=$(FLOW_CORES) SKIP_REPORT_METRICS=1
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target check-flow early \
+	  EARLY_CORES=$$(( $(NUM_CORES) > 3 ? $(NUM_CORES) - 2 : 1 )) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+ci-place: floorplan
+	$(ORFS) place
 
 clean-flow:
 	rm -rf $(WORK_HOME) $(TECH_DIR)

@@ -615,7 +615,19 @@ ECO         ``LPD_ECO_HOLD_MARGIN``                       10 ps, against extract
 =========
 
 ``make ci-flow`` builds from a clean ``build/flow`` through placement and then
-runs the checks below in turn. Any failure stops it.
+runs the checks below. ``check-flow`` and ``early`` run side by side, and
+``check-floorplan`` follows them. A failure does not stop the later checks,
+but any failure fails the target. In CI the flow stages skip the flow's
+metric reports and the place report (``SKIP_REPORT_METRICS``), which no
+check reads. The placed database is the same as that of ``make place``, and
+its hash was compared stage by stage with two earlier CI builds.
+
+``make ci`` runs ``make function`` (the testbench, coverage and mutants) on
+half of the cores beside ``make ci-flow`` on the other half. The
+testbench's output is written to ``build/ci_function.log`` and printed when
+it ends. At 4 threads on a loaded machine, ``make ci`` took 20 min 55 s,
+against 27 min 23 s and 27 min 10 s for the serial order at 4 and 8 threads.
+Global placement (about 7 min) is now most of it.
 
 =====================  ===========================================================================
 Target                 What fails it

@@ -81,9 +81,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the testbench, coverage and mutants through `signoff` (`make
-function`), then synthesis and the flow through placement on a clean build,
-the flow's constraint and supply checks, `signoff run --early` on the placed
-database, and the floorplan and scan check (`make ci-flow`). Other targets:
+function`) beside synthesis and the flow through placement on a clean build,
+then the flow's constraint and supply checks and `signoff run --early` on the
+placed database side by side, and the floorplan and scan check (`make
+ci-flow`). Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make eco` (timing ECO on the routed database; where it fails the flow goes on without it and `make signoff` exits non-zero), `make final`, `make views` (hand-off views, each corner in its own session; run on run 011's final layout before the ECO), `make bump-sites` (the supply bumps of the sign-off configuration), `make clock-report` (insertion delay and skew of `link_clk`), `make own-checks` (the project's
 own checks of `doc/checks.rst`), `make signoff` (everything from a clean build
