@@ -787,6 +787,19 @@ as much memory (run 016). Run 010 routed in the repair
 session and stopped on a scan input beside a new hold buffer (DRT-1231, no
 access point).
 
+Run 019's route session stopped in the same way, 14 min into its first
+iteration, on the SE pin of a flop whose nets the ECO had not touched. The
+router takes such a pin's access from the kept wire, and a new cell nearby
+can leave it none. ``flow/eco_route.tcl`` therefore captures the router's
+messages, and after DRT-1231 it removes the wires of every net on the named
+pin's cell and routes again, at most ``LPD_ECO_ROUTE_ATTEMPTS`` (4) times
+(FLW-0973 names each net, FLW-0975 the attempt that finished). Any other
+error, or a cell that is not found, stops the stage. On a copy of run 019's
+ECO database the first attempt stopped on that pin as before, the second
+routed the flop's five nets from their guides and passed the point of the
+first failure. It was stopped at 40% of its first iteration to free memory
+for run 020, so the whole route is first seen there.
+
 Fill goes back, and the result replaces ``5_route.odb``, from which
 ``final`` continues. Where any of the three sessions fails, ``make eco``
 writes the failed step to ``eco_failed`` in the results folder and the flow
