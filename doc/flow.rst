@@ -788,9 +788,11 @@ session and stopped on a scan input beside a new hold buffer (DRT-1231, no
 access point).
 
 Run 019's route session stopped in the same way, 14 min into its first
-iteration, on the SE pin of a flop whose nets the ECO had not touched. The
-router takes such a pin's access from the kept wire, and a new cell nearby
-can leave it none. ``flow/eco_route.tcl`` therefore captures the router's
+iteration, on the SE pin of a flop whose nets the ECO had not touched and
+which had not moved. A hold buffer was placed 0.86 um from it in its row.
+Why the pin lost its access point was not traced in the router. Removing
+that net's wires and routing again is the known remedy, so
+``flow/eco_route.tcl`` captures the router's
 messages, and after DRT-1231 it removes the wires of every net on the named
 pin's cell and routes again, at most ``LPD_ECO_ROUTE_ATTEMPTS`` (4) times
 (FLW-0973 names each net, FLW-0975 the attempt that finished). Any other
