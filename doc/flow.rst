@@ -596,9 +596,9 @@ placement   ``CORNERS``                                   ``slow fast``, macros'
 \           ``GDS_ALLOW_EMPTY``                           ``fake.*`` (the regfile GDS is empty)
 clock tree  ``PRE_CTS_TCL``, ``POST_CTS_TCL``              ``flow/cts_pre.tcl``, ``flow/cts_post.tcl``
 \           ``SKIP_CTS_REPAIR_TIMING``                    1 (repair runs in the post hook)
-\           ``LPD_CLOCK_ROOT_DELAY_CELL``,                ``_STEP``       ``BUFx4``, 16 ps a stage at group roots
+\           ``LPD_CLOCK_ROOT_DELAY_CELL``, ``_STEP``      ``BUFx4``, 16 ps a stage at group roots
                                                           (section 6, run 018)
-\           ``LPD_CLOCK_DELAY_CELL``,                     ``_STEP``            ``BUFx2``, 18 ps a stage at leaves
+\           ``LPD_CLOCK_DELAY_CELL``, ``_STEP``           ``BUFx2``, 18 ps a stage at leaves
                                                           (section 6, run 018)
 \           ``LPD_CLOCK_BALANCE_TOLERANCE``               6 ps, a third of a leaf stage (run 018)
 \           ``LPD_SRAM_TAP_DISTANCE``                     30 um, so that no SRAM tap stretches a trunk
@@ -616,7 +616,7 @@ routing     ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``  M2, M7 (M8 and M9 carr
 ECO         ``LPD_ECO_HOLD_MARGIN``                       10 ps, against extracted parasitics
 \           ``LPD_ECO_SETUP_MARGIN``                      10 ps (run 011 lost 11 ps in the reroute)
 \           ``LPD_ECO_CLOCK_SLEW``                        60 ps at SS on flop clock pins (section 10)
-\           ``LPD_ECO_SLEW_MARGIN``,                      ``_CAP_MARGIN``        15%, 10%, as before routing, since changed nets
+\           ``LPD_ECO_SLEW_MARGIN``, ``_CAP_MARGIN``      15%, 10%, as before routing, since changed nets
                                                           are estimated (run 016)
 \           ``LPD_ECO_ROUTE_ATTEMPTS``                    4 routes at most after DRT-1231 (run 019)
 ==========  ============================================  ===============================================
