@@ -36,15 +36,15 @@ The link layer delivers two 128-bit slots a cycle. Slot 0 is in
 ``rx_data[127:0]`` and slot 1 in ``rx_data[255:128]``. When both slots are
 valid, slot 0 is the older. Any combination of ``rx_valid`` bits is legal.
 
-=======================  =====  =====================================================
-Port                     Dir    Function
-=======================  =====  =====================================================
-``rx_valid[1:0]``        in     bit *n* is high when slot *n* holds a valid slot
-``rx_data[255:0]``       in     two slots, slot 0 in bits 127:0
-``rx_header_credit[1:0]`` out   number of header credits returned in this cycle (0 to 2)
-``rx_line_credit``       out    one line credit returned in this cycle
-``rx_active``            out    high while the block accepts flits and owns the credit loop
-=======================  =====  =====================================================
+=========================  =====  =====================================================
+Port                       Dir    Function
+=========================  =====  =====================================================
+``rx_valid[1:0]``          in     bit *n* is high when slot *n* holds a valid slot
+``rx_data[255:0]``         in     two slots, slot 0 in bits 127:0
+``rx_header_credit[1:0]``  out    number of header credits returned in this cycle (0 to 2)
+``rx_line_credit``         out    one line credit returned in this cycle
+``rx_active``              out    high while the block accepts flits and owns the credit loop
+=========================  =====  =====================================================
 
 The link layer sends only with credits. Each packet takes one header credit,
 and one line credit for each 256-bit line of its payload, which is the number
@@ -70,14 +70,14 @@ The transmit block opens tags through a valid/ready port. A transfer takes
 place at a rising edge of ``link_clk`` at which ``alloc_valid`` and
 ``alloc_ready`` are both high.
 
-====================  =====  ============================================================
-Port                  Dir    Function
-====================  =====  ============================================================
-``alloc_valid``       in     an allocation is offered
-``alloc_tag[11:0]``   in     the tag to open
-``alloc_bytes[12:0]`` in     the bytes that the responses will carry, 1 to 4,096
-``alloc_ready``       out    the block can take an allocation in this cycle
-====================  =====  ============================================================
+=====================  =====  ============================================================
+Port                   Dir    Function
+=====================  =====  ============================================================
+``alloc_valid``        in     an allocation is offered
+``alloc_tag[11:0]``    in     the tag to open
+``alloc_bytes[12:0]``  in     the bytes that the responses will carry, 1 to 4,096
+``alloc_ready``        out    the block can take an allocation in this cycle
+=====================  =====  ============================================================
 
 ``alloc_ready`` is a register output. It is low during a link reset and the
 sweep after it, never high in two consecutive cycles, and low while a taken
@@ -92,16 +92,16 @@ the order in which their headers arrived. A beat is taken at a rising edge at
 which ``fab_valid`` and ``fab_ready`` are both high. Once ``fab_valid`` is
 high, it and the other outputs hold until the beat is taken.
 
-====================  =====  ============================================================
-Port                  Dir    Function
-====================  =====  ============================================================
-``fab_valid``         out    a beat is offered
-``fab_ready``         in     the fabric takes the beat
-``fab_header[127:0]`` out    the packet's header (Section 2.4), the same on every beat
-``fab_data[255:0]``   out    one payload line, data slot 2k in bits 127:0 of beat k
-``fab_last``          out    last beat of the packet
-``fab_keep[1:0]``     out    bit *n* is high when half *n* of ``fab_data`` holds a data slot
-====================  =====  ============================================================
+=====================  =====  ============================================================
+Port                   Dir    Function
+=====================  =====  ============================================================
+``fab_valid``          out    a beat is offered
+``fab_ready``          in     the fabric takes the beat
+``fab_header[127:0]``  out    the packet's header (Section 2.4), the same on every beat
+``fab_data[255:0]``    out    one payload line, data slot 2k in bits 127:0 of beat k
+``fab_last``           out    last beat of the packet
+``fab_keep[1:0]``      out    bit *n* is high when half *n* of ``fab_data`` holds a data slot
+=====================  =====  ============================================================
 
 A packet with *d* data slots leaves as ceil(*d*/2) beats. A packet without data
 leaves as one beat with ``fab_keep`` at zero and ``fab_last`` high. The last
@@ -274,18 +274,18 @@ Registers are 32 bits wide. An access to an address not in the table, or a
 write to a read-only register, completes with ``apb_pslverr`` high and changes
 nothing; a read then returns zero.
 
-========  ==============  ======  =======  ==============  =============================================
-Offset    Name            Access  Domain   Reset           Contents
-========  ==============  ======  =======  ==============  =============================================
-0x000     ``ID``          RO      APB      0x4C50_4401     block identifier
-0x004     ``OPCODE_EN``   RW      APB      0x0000_007F     enable bits 6:0 for opcodes 0x01 to 0x04 and 0x11 to 0x13
-0x008     ``ERR_STATUS``  RW1C    APB      0x0000_0000     bit *c*-1 is set by a packet dropped with class *c*
-0x00C     ``ERR_MASK``    RW      APB      0x0000_0000     bit *c*-1 lets status bit *c*-1 raise ``apb_irq``
-0x010     ``ERR_LOG``     RO      link     0x0000_0000     the latest dropped packet (Section 4.3)
-0x014     ``PKT_PASS``    RO      link     0x0000_0000     packets passed to the fabric
-0x018     ``PKT_DROP``    RO      link     0x0000_0000     packets dropped
-0x01C     ``ALLOC_COUNT`` RO      link     0x0000_0000     allocations taken
-========  ==============  ======  =======  ==============  =============================================
+========  ===============  ======  =======  ==============  =============================================
+Offset    Name             Access  Domain   Reset           Contents
+========  ===============  ======  =======  ==============  =============================================
+0x000     ``ID``           RO      APB      0x4C50_4401     block identifier
+0x004     ``OPCODE_EN``    RW      APB      0x0000_007F     enable bits 6:0 for opcodes 0x01 to 0x04 and 0x11 to 0x13
+0x008     ``ERR_STATUS``   RW1C    APB      0x0000_0000     bit *c*-1 is set by a packet dropped with class *c*
+0x00C     ``ERR_MASK``     RW      APB      0x0000_0000     bit *c*-1 lets status bit *c*-1 raise ``apb_irq``
+0x010     ``ERR_LOG``      RO      link     0x0000_0000     the latest dropped packet (Section 4.3)
+0x014     ``PKT_PASS``     RO      link     0x0000_0000     packets passed to the fabric
+0x018     ``PKT_DROP``     RO      link     0x0000_0000     packets dropped
+0x01C     ``ALLOC_COUNT``  RO      link     0x0000_0000     allocations taken
+========  ===============  ======  =======  ==============  =============================================
 
 ``OPCODE_EN`` bits map to opcodes 0x01, 0x02, 0x03, 0x04, 0x11, 0x12 and 0x13,
 in that order from bit 0. Bits above those listed in each register read as

@@ -219,22 +219,22 @@ onto ``rx_header_credit``).
 
 **lpd_tag_xbar to each lpd_tag_bank**
 
-===========================  =====  ============================================================
-Signal                       Width  Meaning
-===========================  =====  ============================================================
-``read_valid``               1      a response reads in this cycle (CHK); SRAM samples at its end
-``read_row``                 7      tag bits 10:4
-``read_entry``               1      tag bit 11
-``read_offset``              13     response offset
-``read_length``              9      response length
-``alloc_write``              1      write an allocation in this cycle (masked, one entry)
-``alloc_row``, ``alloc_entry``  7, 1  its place
-``alloc_bytes``              13     expected bytes of the new entry
-``sweep_write``              1      write zeros to a whole row in this cycle
-``sweep_row``                7      that row
-``tag_busy``                 1      bank output, registered: a response is in TAG this cycle
-``result_error``             3      bank output in TAG: 0 pass, 5, 6 or 7
-===========================  =====  ============================================================
+==============================  =====  ============================================================
+Signal                          Width  Meaning
+==============================  =====  ============================================================
+``read_valid``                  1      a response reads in this cycle (CHK); SRAM samples at its end
+``read_row``                    7      tag bits 10:4
+``read_entry``                  1      tag bit 11
+``read_offset``                 13     response offset
+``read_length``                 9      response length
+``alloc_write``                 1      write an allocation in this cycle (masked, one entry)
+``alloc_row``, ``alloc_entry``  7, 1   its place
+``alloc_bytes``                 13     expected bytes of the new entry
+``sweep_write``                 1      write zeros to a whole row in this cycle
+``sweep_row``                   7      that row
+``tag_busy``                    1      bank output, registered: a response is in TAG this cycle
+``result_error``                3      bank output in TAG: 0 pass, 5, 6 or 7
+==============================  =====  ============================================================
 
 The ``TAG_BANKS`` banks are instantiated inside ``lpd_tag_xbar``. The xbar
 issues ``alloc_write`` only when the bank's ``tag_busy`` is low and the
@@ -270,24 +270,24 @@ in flight and both new ones.
 
 **lpd_header_queue, lpd_payload_buffer and lpd_egress**
 
-===========================  =====  =================  ===========================================
-Signal                       Width  From, to           Meaning
-===========================  =====  =================  ===========================================
-``head_valid``               1      queue, buffer      oldest checked header: the register head, or
-                                                       VER lane 0 when the queue is empty
-``head_header``              128    queue, egress      that header, bits 127:120 cleared
-``head_failed``              1      queue, buffer      its class is not zero
-``head_lines``               4      queue, buffer      its payload lines, 0 to 8
-``head_odd``                 1      queue, buffer      odd number of data slots
-``head_pop``                 1      buffer, queue      header taken: first beat issued, or a failed
-                                                       packet passed over
-``beat_issue``               1      buffer, egress     a beat is issued this cycle
-``beat_first``, ``beat_last``  1    buffer, egress     first and last beat of the packet
-``beat_keep``                2      buffer, egress     ``fab_keep`` of the beat
-``beat_data``                256    buffer, egress     the issued beat's line, one cycle later
-``beat_room``                1      egress, buffer     registered: at most two of the three beat
-                                                       places are in use
-===========================  =====  =================  ===========================================
+==============================  =====  =================  ===========================================
+Signal                          Width  From, to           Meaning
+==============================  =====  =================  ===========================================
+``head_valid``                  1      queue, buffer      oldest checked header: the register head, or
+                                                          VER lane 0 when the queue is empty
+``head_header``                 128    queue, egress      that header, bits 127:120 cleared
+``head_failed``                 1      queue, buffer      its class is not zero
+``head_lines``                  4      queue, buffer      its payload lines, 0 to 8
+``head_odd``                    1      queue, buffer      odd number of data slots
+``head_pop``                    1      buffer, queue      header taken: first beat issued, or a failed
+                                                          packet passed over
+``beat_issue``                  1      buffer, egress     a beat is issued this cycle
+``beat_first``, ``beat_last``   1      buffer, egress     first and last beat of the packet
+``beat_keep``                   2      buffer, egress     ``fab_keep`` of the beat
+``beat_data``                   256    buffer, egress     the issued beat's line, one cycle later
+``beat_room``                   1      egress, buffer     registered: at most two of the three beat
+                                                          places are in use
+==============================  =====  =================  ===========================================
 
 **lpd_payload_buffer to lpd_rx_ingress**: ``line_credit_return`` (1 bit), one
 line read for the fabric or skipped for a dropped packet.
@@ -298,7 +298,7 @@ the link reset). ``rx_active`` and ``alloc_ready`` rise when ``sweep_done`` and
 ``enables_ready`` are both high.
 
 3.3 Checked-header queue, payload buffer and egress
---------------------------------------------------
+---------------------------------------------------
 
 A checked-header queue entry stores the header with its class, its odd flag
 and its line count in bits 127:120, which are zero in ``fab_header`` and are
@@ -336,14 +336,14 @@ its own models of both macros. A read of the row being written in the same
 cycle returns undefined data in those models, and the design never relies on
 it.
 
-=====================  =====================  =====  =========================  ==============================================
-Use                    Macro                  Count  Wrapper                    Organization
-=====================  =====================  =====  =========================  ==============================================
-Tag table              ``fakeregfile_128x64`` 16     ``lpd_sram_2p_128x64``     128 rows of two 32-bit entries per bank
-Checked-header queue   ``fakeregfile_128x64`` 2      ``lpd_sram_2p_128x64``     side by side, 128 entries of 128 bits
-Payload buffer         ``fakeram_256x128``    4      ``lpd_sram_1p_256x128``    512 lines of 256 bits; even lines in macros
-                                                                                0 and 1, odd lines in macros 2 and 3
-=====================  =====================  =====  =========================  ==============================================
+=====================  ======================  =====  =========================  ==============================================
+Use                    Macro                   Count  Wrapper                    Organization
+=====================  ======================  =====  =========================  ==============================================
+Tag table              ``fakeregfile_128x64``  16     ``lpd_sram_2p_128x64``     128 rows of two 32-bit entries per bank
+Checked-header queue   ``fakeregfile_128x64``  2      ``lpd_sram_2p_128x64``     side by side, 128 entries of 128 bits
+Payload buffer         ``fakeram_256x128``     4      ``lpd_sram_1p_256x128``    512 lines of 256 bits; even lines in macros
+                                                                                 0 and 1, odd lines in macros 2 and 3
+=====================  ======================  =====  =========================  ==============================================
 
 The macros have typical timing views only, so they are timed with a 10%
 derate. The tag read-modify-write loop is the block's critical path. Its budget

@@ -154,9 +154,9 @@ checks of Section 1.3. Every run ends by draining the block with the fabric
 ready, waiting for the status crossings, and reading all eight registers, which
 must then hold their exact model values.
 
-==================  ==========================================================  ====================================
-Run                 Stimulus                                                    Adds
-==================  ==========================================================  ====================================
+==================  ===========================================================  ====================================
+Run                 Stimulus                                                     Adds
+==================  ===========================================================  ====================================
 ``workload``        14,000 cycles of back-to-back packets of every opcode,       ``FIGURE rx_bits_per_cycle``
                     random lengths, responses to up to 32 open transfers with    over cycles 400 to 14,000 of the
                     tags over all 16 banks, 5% failing packets of all seven      traffic; egress busy share
@@ -183,7 +183,7 @@ Run                 Stimulus                                                    
                     responses to one bank back to back; responses to one tag     header queue and bank stalls;
                     two a flit and 1, 2 and 3 cycles apart; a failing and a      header credit timing and burst
                     passing response to one tag in one flit, both orders;        exits; exactly one credit a
-                    bursts of 1 to 8 two-response flits in different banks      cycle and 320 good packets in
+                    bursts of 1 to 8 two-response flits in different banks       cycle and 320 good packets in
                     after an idle queue; 400 responses at one header a cycle,    the two-lane stream
                     as one two-header flit every other cycle and as one
                     header a flit in alternate slots; 1,280 header-only
@@ -204,16 +204,16 @@ Run                 Stimulus                                                    
                     slots and of two-slot headers; ``rx_valid`` 10; then 3,000
                     cycles with gaps in 40% of packets, ``fab_ready`` low in
                     5% of cycles
-``backpressure``    Packets of one header and one or three data slots with      credits stop and nothing is lost
+``backpressure``    Packets of one header and one or three data slots with       credits stop and nothing is lost
                     ``fab_ready`` low in 15% of cycles; 200 header-only packets
                     against a stopped fabric until header credits stop; 80
                     packets of 16 data slots until line credits stop; then
                     3,000 cycles with 30% single-cycle stalls and long stops
-``link_reset``      Three link resets of 500 cycles in mid-traffic (one with    link-domain reads ``pslverr`` in
-                    the fabric stopped and queues full), one with the link      reset; fresh credits; stale
-                    idle; random valid slots while ``rx_active`` is low;        responses fail as class 5;
-                    link-domain reads and an ``OPCODE_EN`` write during the     enables fetched before
-                    reset; an access in the first APB cycle after it; stale     ``rx_active``
+``link_reset``      Three link resets of 500 cycles in mid-traffic (one with     link-domain reads ``pslverr`` in
+                    the fabric stopped and queues full), one with the link       reset; fresh credits; stale
+                    idle; random valid slots while ``rx_active`` is low;         responses fail as class 5;
+                    link-domain reads and an ``OPCODE_EN`` write during the      enables fetched before
+                    reset; an access in the first APB cycle after it; stale      ``rx_active``
                     responses, a flit and an allocation in the first cycle of
                     ``rx_active``; four link resets of 2 to 92 cycles that
                     start and end inside an APB reset
@@ -222,12 +222,12 @@ Run                 Stimulus                                                    
                     them, and an access queued for the first APB cycle after     access; status and mask cleared;
                     each; then 24 short APB resets, each followed by one drop    each lone drop's status bit
                     0 to 92 cycles after it ends and an ``ERR_STATUS`` read
-``apb``             Reset values; writes to every read-only register and to     every register value and
-                    unmapped addresses; address bits 1:0; unused data bits;     ``pslverr``
+``apb``             Reset values; writes to every read-only register and to      every register value and
+                    unmapped addresses; address bits 1:0; unused data bits;      ``pslverr``
                     each opcode disabled in turn with one packet of every
                     opcode right after the write, all disabled, all enabled;
                     3,000 cycles of traffic with counter snapshots beside it
-==================  ==========================================================  ====================================
+==================  ===========================================================  ====================================
 
 3. Cases
 ========
@@ -275,7 +275,7 @@ flit and allocation in the first cycle of ``rx_active``
 APB reset in mid-traffic, access in the first APB cycle after it       ``apb_reset``
 Slots while ``rx_active`` is low are ignored                           ``link_reset``
 Sustained 256 bits a cycle                                             ``workload``
-Two headers a cycle checked together in bursts, one header a cycle    ``conflict``
+Two headers a cycle checked together in bursts, one header a cycle     ``conflict``
 sustained, passed or dropped
 Link reset inside an APB reset                                         ``link_reset``
 Exact overrun and close on both entries of every bank                  ``errors``
