@@ -375,10 +375,10 @@ Run                 Cycles   Outcome   Notes
 ``errors``          34,270   pass
 ``conflict``        6,725    pass      the two-lane stream sends its 1,280
                                        headers in 1,266 cycles (Section 5.2)
-``alloc``           15,736   pass      all 16 model cases within the allowed outcomes
+``alloc``           16,406   pass      all 16 model cases within the allowed outcomes
 ``gaps``            3,887    pass
 ``backpressure``    7,192    pass      header credits stop with 147 headers held
-``link_reset``      13,845   pass
+``link_reset``      17,787   pass
 ``apb_reset``       13,143   pass
 ``apb``             11,804   pass
 ==================  =======  ========  ==========================================
@@ -428,22 +428,28 @@ every later reset. The design was not changed.
 5.4 Coverage and mutants
 ------------------------
 
-The sign-off coverage check measured 99.6% of RTL lines and 99.0% of
-branches over the ten runs. The mutant check gave the results below on its
-default draw and on the draws of seeds 2 and 3.
+The sign-off coverage check measured 100% of RTL lines and 99.4% of
+branches over the ten runs, up from 99.6% and 99.0% with the counter reads
+described below. The two branches left are the scan bypass of
+``lpd_reset_sync`` and one arm in ``lpd_tag_xbar``. The mutant check gave the
+results below on its default draw and on the draws of seeds 2 and 3, each
+run as ``signoff run signoff/rusel_lpd.toml --only coverage,mutants -j 3`` on
+the testbench of this revision.
 
 ======  ==================  ==================  ==================================
 Draw    All modules         Control logic       Survivors
 ======  ==================  ==================  ==================================
 1       29 of 30            20 of 20            ``lpd_regs`` snapshot request flag
-2       30 of 30            19 of 20            ``u_event`` flush in the busy term
-3       30 of 30            18 of 20            ``u_enable`` held word load in its
-                                                source reset; ``event_start`` with
-                                                no error pending
+2       30 of 30            20 of 20            none
+3       30 of 30            19 of 20            ``u_enable`` held word load in its
+                                                source reset
 ======  ==================  ==================  ==================================
 
-Every survivor was answered with a test derived from the interface
-specification, as listed below, or is listed in Section 5.4.
+On the testbench before the last three items below, the same draws left 29 of
+30 and 19 of 20 in draw 2 and 18 of 20 in draw 3. Every survivor was answered
+with a test derived from the specifications, as listed below, or cannot
+change any port or register, and Section 5.5 gives the argument for each of
+those.
 
 * The egress fill condition (``fab_valid`` taken as high in ``!fab_valid``)
   held a first beat back until ``fab_ready`` rose. The ``latency`` run now
@@ -458,33 +464,134 @@ specification, as listed below, or is listed in Section 5.4.
   model for bank 14, write data bits 16 and 33 held at 1 and bits 12, 21, 42,
   44 and 58 held at 0, were all caught by the ``errors`` run. Those of bits
   12, 21, 42 and 44 were first caught by this sweep.
+* The error event crossing without its flush in the busy term (draw 2,
+  ``lpd_handshake`` line 36, in ``u_event``) takes a new word in the first
+  link cycles after a link reset shorter than about two APB cycles, before
+  its flush has been acknowledged. The new word replaces a held word whose
+  request the APB side sampled just before the reset, so the APB side reads
+  the fetch word in its place and the drop's status bit is lost. The Block
+  Specification (Section 6) requires a word that the destination caught
+  before the reset to be delivered whole. The ``link_reset`` run now ends
+  with six lone drops of classes 1 to 3, each followed by a link reset of 2
+  or 3 cycles from the first APB edge after cycle 9 of the drop, and requires
+  the drop's ``ERR_STATUS`` bit once the link is back. In this design the
+  event request of a lone drop rises at the end of its cycle 6, because the
+  verdict leaves the VER register in cycle 5 and the pending bit and the
+  request are one register each. The APB side's first synchronizer flop
+  therefore holds the request at that edge. The specification gives the rule
+  and the design gives the cycle, so the trials must follow any change to the
+  event path. All six trials fail on the mutant, the first with ``class 1
+  drop lost at a 2-cycle link reset from the first APB edge after its cycle
+  9 (ERR_STATUS 00000000)``.
+* An event word started with no error pending (draw 3, ``lpd_regs`` line
+  272) fails the same six trials. With empty words always in flight, a
+  drop's word waits for the word ahead and is still pending in the link
+  domain when the reset starts. This catch rests on the design's event
+  timing alone, because the specifications allow both the wait and the loss
+  (Section 5.5).
+* An allocation of entry 0 in tag bank 12 that writes both halves of its row
+  (draw 2, ``lpd_tag_bank`` line 152, bit 1 of the write mask held at 1)
+  copies the new entry over entry 1 of the row. Every earlier allocation
+  beside an entry in use either had the same expected bytes or came before
+  the other entry was opened, so nothing showed it. The ``alloc`` run now
+  ends with an allocation of each entry of row 60 in every bank, next to the
+  other entry of the row, which is free when a response to it must fail as
+  an unknown tag and then open in mid-transfer when its next response must
+  pass and close it (Interface Section 6, allocation and response on the two
+  entries of one row). The mutant fails the ``alloc`` run, the first line
+  being ``good packet 1918 (first slot cycle 15638, header
+  0000000000009da16525a020040bcc12) never reached the fabric``.
 
-5.5 Weaknesses
---------------
+The ``link_reset`` run also ends with four counter reads that meet the start
+of a 4-cycle link reset, from the read's setup cycle to three APB cycles into
+it. Each must end, with the counter or with ``apb_pslverr``. They reach the
+branch in which a waiting snapshot read ends on the link-down level, which no
+run reached before, and on which the argument for the snapshot request flag
+relies.
 
-The mutants below lie in the clock-domain crossings of the register block,
-and no run catches them. Each stays a survivor of its draw, well within the
-bars of the mutant check.
+These additions lengthen the ``link_reset`` run from 13,749 to 17,692
+cycles and the ``alloc`` run from 15,736 to 16,406 cycles, counted from the
+all-ones start that the mutant check uses. The ten runs grow from 107,854 to
+112,467 cycles (4%), about 0.05 s of Verilator run time. Each mutant
+answered above by a new test was also applied by hand to a scratch copy of
+the RTL, and the run that catches it failed there as it does in the draw.
 
-* The snapshot request flag of the register block, cleared in every cycle
-  instead of at the response (default draw). The mutant's output matched the
-  design's in all ten runs, every APB read value, wait state count and
-  ``apb_pslverr`` was identical in five of them (``workload``, ``errors``,
-  ``link_reset``, ``apb_reset``, ``apb``), and a trial of 60 link and APB
-  resets at random phases against back-to-back snapshot reads found no
-  difference either. Because the specification allows the value of any cycle
-  during the access and states the wait count of a snapshot read only
-  approximately, a later snapshot or a longer wait would not be a failure
-  either.
-* The busy term of the error event crossing without its flush (seed 2). The
-  ``apb_reset`` run now follows 24 short APB resets with one drop each, 0 to
-  92 cycles after the reset ends, and reads ``ERR_STATUS``, and the
-  ``link_reset`` run places four link resets inside APB resets. Both pass on
-  the design and do not catch the mutant.
-* The held word of the enables crossing loaded while the APB domain is in
-  reset, and an error event word started with no error pending (seed 3).
-  The ``apb_reset`` run checks the link copy of the enables after each APB
-  reset and does not catch the first, and no further test was tried for it.
-  The second sends empty event words, which set no status bit. A trial of 40
-  lone drops, each read back at the deadline of 8 APB cycles after its
-  verdict, did not catch it.
+5.5 Remaining survivors
+-----------------------
+
+The two survivors below cannot change any port or register under any
+sequence of inputs, so no test can catch them. Each is a survivor of its own
+draw, within the bars of the mutant check. The arguments follow, together
+with the one for the event word mutant of draw 3, which the testbench
+catches only through the design's timing.
+
+The snapshot request flag held clear (default draw, ``lpd_regs`` line 498,
+``respond`` held at 1 as the condition that clears ``request_sent``) lets
+the APB side raise a second snapshot request within one read of a link
+register, once the request crossing has returned to idle while the read
+still waits. The crossing returns to idle five APB cycles after its request
+rises at the earliest, because the request must pass the link side's
+synchronizer and return as the acknowledge (two APB edges), then fall (one
+edge), and the fall must return the same way (two edges). Every read of a
+link register has ended before then, in one of three ways.
+
+* With the link domain up, the link side takes the request within three link
+  cycles and starts the reply at once. The reply crossing is idle at that
+  time. It returns to idle two APB cycles after it delivers a reply, before
+  the next read can raise its request. After an APB reset its flush ends
+  before the request crossing's own flush does, and after a link reset it
+  ends before the enable fetch that ends the link-down window. The APB side
+  then takes the reply two or three APB cycles after the request rose.
+* When a link reset starts before the reply has been taken, or the request
+  lands while the enable fetch is still pending, the link-down level reaches
+  the APB side within two APB cycles of the reset and ends the read with
+  ``apb_pslverr``.
+* An APB reset ends the read and clears the flag in the design as well.
+
+The design's flag is therefore never set in a cycle in which the mutant
+could raise a second request, and both give the same response in the same
+cycle. The argument does not need the latitude that the specification
+allows for snapshot values or wait states.
+
+The enables crossing's held word loaded in an APB reset (draw 3,
+``lpd_handshake`` line 59, in ``u_enable``, ``source_reset_n`` held at 1)
+adds one load of the held word, at an APB edge inside an APB reset at which
+the crossing would accept a word. The accept holds only while the crossing
+is idle, with no request, flush or acknowledge and the link side up, and the
+reset then starts a flush rather than a request. The link side reads the
+held word only in the cycle after its synchronized request rises. The
+request rises only at an accept outside reset, which loads the word at the
+same edge, and the crossing stays busy from then until the link side has
+read it, so no other load can come between. Every word that the link side
+reads is therefore the one that the design loads, and the extra load is
+always overwritten before any read.
+
+The event word started with no error pending (draw 3, ``lpd_regs`` line
+272, ``error_pending != 0`` held at 1) starts an event word whenever the
+crossing is idle, so words without class or fetch bits cross all the time.
+Such a word sets no status bit and starts no enables transfer. A drop's word
+can wait for the word ahead, which takes four APB cycles, so its status bit
+follows the verdict by up to seven APB cycles. That is also the design's
+worst case, for a drop behind another drop's word or behind the flush after
+an APB reset. The Interface Specification allows eight APB cycles (Section
+4.3) and lets a drop in flight at a link reset be lost (Section 5), so no
+check derived from it alone can fail the mutant. The ``link_reset`` trials
+of Section 5.4 fail it only because they place the reset by the design's
+event cycle.
+
+These arguments were checked by a differential simulation, which is not kept
+because it needs the mutated RTL. The design and a copy with one mutant ran
+side by side from the same stimulus: header-only packets of which three
+quarters fail classes 1 to 3, back-to-back reads of the link registers,
+``ERR_STATUS`` reads and clears, ``OPCODE_EN`` and ``ERR_MASK`` writes, and
+link and APB resets at random times, half of the link resets shorter than
+3 ns. Every output was compared at every edge of both clocks.
+In nine simulations of 0.5 ms for each of the first two survivors, with
+38,899 reads of link registers, 7,477 link resets (3,814 of them shorter
+than 3 ns) and 5,515 APB resets, each copy matched the design in
+every cycle. The design never entered the state in which the snapshot flag
+mutant raises a second request, although waiting snapshot reads ended on the
+link-down level in every simulation, and the extra held-word load occurred
+306 times. With the event word mutant the longest time from a verdict to the
+APB side's event word was 68.1 ns in the copy and 70.0 ns in the design,
+against the 80 ns allowed.

@@ -17,6 +17,7 @@ module rusel_lpd_tb;
   localparam int  ACTIVE_LIMIT   = 1000;     // link reset release to rx_active, hang bound
   localparam int  SETTLE_CYCLES  = 6;        // header credit to verdict and counters
   localparam int  STATUS_CYCLES  = 8;        // APB cycles from a drop to ERR_STATUS
+  localparam int  EVENT_CYCLES   = 9;        // first slot of a lone drop to its event request, 2 cycles of margin
   localparam int  APB_WAIT_LIMIT = 400;
   localparam int  ERROR_LIMIT    = 30;
   localparam int  CYCLE_MAX      = 200000;   // watchdog, in link cycles
@@ -3051,6 +3052,26 @@ module rusel_lpd_tb;
     early_permille      = 600;
     background_start(0);
     traffic(3000);
+
+    // an allocation beside a free entry and beside an open transfer on the
+    // other entry of its row, in every bank and for either entry
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        tag   = 12'(2048 * entry + 16 * 60 + bank);
+        other = tag ^ 12'h800;
+        a = allocate(other, 96);
+        while (alloc_queue.size() > 0)
+          link_wait(1);
+        send(response(OP_RSP_ACK, tag, 0, 16));
+        send(response(OP_RSP_ACK, other, 0, 32));
+        a = allocate(tag, 48);
+        while (alloc_queue.size() > 0)
+          link_wait(1);
+        send(response(OP_RSP_ACK, other, 32, 64));
+        send(response(OP_RSP_ACK, tag, 0, 48));
+        link_wait(12);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -3194,6 +3215,30 @@ module rusel_lpd_tb;
   // ==========================================================================
   int stale [$];
 
+  // A lone drop, then a link reset of a few cycles from the first APB edge
+  // at which the drop's event request is up. The APB side has sampled the
+  // request by then, so the word is delivered whole and sets the status bit,
+  // although the link side restarts before the APB side reads it.
+  task automatic caught_drop(int verdict, int length);
+    logic [31:0] data;
+    int          g;
+    settle();
+    apb_write(REG_ERR_STATUS, 32'h7F);
+    g = header_only(verdict);
+    send(g);
+    while (pk_number[g] < 0 || cycle < pk_cycle[g] + EVENT_CYCLES)
+      link_wait(1);
+    @(posedge apb_pclk);
+    link_reset_request = length;
+    link_wait(2);
+    wait_active();
+    settle();
+    apb_read(REG_ERR_STATUS, data);
+    if (!data[verdict-1])
+      mismatch($sformatf("class %0d drop lost at a %0d-cycle link reset from the first APB edge after its cycle %0d (ERR_STATUS %h)",
+                         verdict, length, EVENT_CYCLES, data));
+  endtask
+
   task automatic run_link_reset();
     logic [31:0] data;
     int          g;
@@ -3292,6 +3337,24 @@ module rusel_lpd_tb;
       link_wait(300);
       settle();
       read_all_registers();
+    end
+
+    // event words caught by the APB side just before a short link reset
+    for (int k = 0; k < 6; k++)
+      caught_drop(1 + k % 3, 2 + k / 3);
+
+    // counter reads that meet the start of a link reset, from its setup
+    // cycle to three APB cycles into the access: each must end, with the
+    // counter or with pslverr
+    for (int k = 0; k < 4; k++) begin
+      settle();
+      id = apb_push(1'b0, REG_PKT_PASS, 32'd0, KIND_PLAIN);
+      while (apb_current != id || apb_phase != PHASE_SETUP)
+        link_wait(1);
+      repeat (k) @(posedge apb_pclk);
+      link_reset_request = 4;
+      wait_request(id);
+      wait_active();
     end
     junk_inactive = 1'b0;
   endtask

@@ -33,7 +33,7 @@ Each figure names the run that made it (records in `runs/`).
 |---|---|---|---|
 | Sustained ingress | 256 bits a cycle | 256 | 019 (bench) |
 | Flit in to header out | at most 8 cycles | 8 | 019 (bench) |
-| Coverage | at least 90% of lines and branches | 99.6% lines, 99.0% branches | 014; in CI since 0ff8e40 |
+| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | coverage check of `make function` on the testbench of this revision (before: 99.6%, 99.0%, run 014) |
 | Cells | about 48,000 (planned) | 37,641 synthesized, 43,671 placed at `TAG_BANKS` = 16 | 019 |
 | Setup, extracted, SS | no violation | -11.5 ps, 30 endpoints, before the ECO | 019 |
 | Hold, extracted | no violation | -11.8 ps at SS, -7.0 ps at FF, before the ECO | 019 |
