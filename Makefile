@@ -197,17 +197,65 @@ function:
 	signoff run signoff/rusel_lpd.toml --only coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the final block.
-VIEWS := $(BUILD)/views
+# GDS, LEF, both netlists, pin order, SPEF per extraction corner, Liberty per
+# corner and SDC per mode of the final block, and a manifest of their sources.
+# Each Liberty corner is written in a session of its own, after the SPEF.
+VIEWS        ?= $(BUILD)/views
+VIEW_CHECKS  := $(BUILD)/checks/views
+VIEW_ODB     ?= $(RESULTS)/6_final.odb
+VIEW_GDS     ?= $(RESULTS)/6_final.gds
+VIEW_COMMIT   = $(shell git -C $(PROJECT) rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git -C $(PROJECT) diff --quiet HEAD 2>/dev/null || echo " with uncommitted changes")
+VIEW_ENV      = FLOW_HOME=$(FLOW_HOME) LPD_ODB=$(VIEW_ODB) LPD_VIEWS_DIR=$(VIEWS)
+VIEW_OPENROAD = openroad -no_splash -exit -threads 4
 
+.PHONY: check-views
 views:
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rusel_lpd.gds
-	for corner in slow typical fast; do \
-	  LPD_ODB=$(RESULTS)/6_final.odb LPD_CORNER=$$corner LPD_VIEWS_DIR=$(VIEWS) \
-	  LPD_SDC=$(PROJECT)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_splash -exit -threads $(NUM_CORES) -log $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
+	rm -rf $(VIEWS)/rusel_lpd* $(VIEWS)/logs
+	mkdir -p $(VIEWS)/logs
+	cp $(VIEW_GDS) $(VIEWS)/rusel_lpd.gds
+	$(VIEW_ENV) LPD_VIEW=layout $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/logs/layout.log 2>&1 \
+	  || { tail -3 $(VIEWS)/logs/layout.log; exit 1; }
+	$(VIEW_ENV) LPD_PIN_ORDER=$(VIEWS)/rusel_lpd_pins.tsv $(VIEW_OPENROAD) scripts/pin_order.tcl > $(VIEWS)/logs/pins.log 2>&1 \
+	  || { tail -3 $(VIEWS)/logs/pins.log; exit 1; }
+	for corner in SS TT FF; do \
+	  $(VIEW_ENV) LPD_VIEW=timing LPD_CORNER=$$corner LPD_SDC=$(PROJECT)/constraints/func.sdc \
+	    $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/logs/timing_$$corner.log 2>&1 \
+	    || { tail -3 $(VIEWS)/logs/timing_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	  $(VIEW_ENV) LPD_MODE=$$mode LPD_SDC=$(PROJECT)/constraints/$$mode.sdc LPD_COMMIT="$(VIEW_COMMIT)" \
+	    $(VIEW_OPENROAD) scripts/views_sdc.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
+	    || { tail -3 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	$(VIEW_ENV) LPD_GDS=$(VIEW_GDS) LPD_COMMIT="$(VIEW_COMMIT)" tclsh scripts/views_manifest.tcl
+
+# The views against the final database: LEF and pin order, each Liberty read
+# back with its port arcs against the block's own timing at that corner, and
+# each SDC read back against its source. Every check runs, and any failure,
+# warning of an unmatched constraint or missing view fails the target.
+check-views:
+	rm -rf $(VIEW_CHECKS)
+	mkdir -p $(VIEW_CHECKS)
+	status=0; \
+	$(VIEW_ENV) LPD_CHECKS_DIR=$(VIEW_CHECKS) LPD_CHECK=layout \
+	  $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEW_CHECKS)/layout.log 2>&1 || status=1; \
+	for corner in SS TT FF; do \
+	  $(VIEW_ENV) LPD_CHECKS_DIR=$(VIEW_CHECKS) LPD_CHECK=liberty LPD_CORNER=$$corner LPD_SDC=$(PROJECT)/constraints/func.sdc \
+	    $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEW_CHECKS)/liberty_$$corner.log 2>&1 || status=1; \
+	done; \
+	for mode in func shift; do \
+	  for check in sdc_source sdc; do \
+	    $(VIEW_ENV) LPD_CHECKS_DIR=$(VIEW_CHECKS) LPD_CHECK=$$check LPD_MODE=$$mode LPD_SDC=$(PROJECT)/constraints/$$mode.sdc \
+	      $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEW_CHECKS)/$${check}_$$mode.log 2>&1 || status=1; \
+	  done; \
+	done; \
+	for log in $(VIEW_CHECKS)/*.log; do \
+	  grep -q '^check_views: ' $$log || { echo "FAIL  $$(basename $$log): the check did not finish"; tail -3 $$log; status=1; }; \
+	  grep -E '^(PASS|FAIL) |^check_views: |^Error: ' $$log; \
+	done; \
+	sh scripts/check_flow_log.sh $(VIEW_CHECKS)/*.log -- || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
+	echo "check-views: PASS"
 
 # Murphi models of the tag tracker, outside CI.
 model:
