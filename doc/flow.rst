@@ -108,50 +108,47 @@ views, which are typical only.
 
 The outline is a 1.6:1 rectangle sized for 54% utilization of the routed
 layout, counted as sign-off counts it: cells, taps and macros over the core.
-It is derived from the routed layout of run 014, as the table below shows.
+It is derived from the routed layout of run 019 with the cells of its timing
+ECO, as the table below shows.
 
 =========================================  ========================  ==========================================
 Quantity                                   Value                     Source
 =========================================  ========================  ==========================================
-Cell, tap and macro area, routed           17,512.4 um2              run 014, ``6_final.odb`` before the ECO,
-                                                                     counted by ``check-floorplan``
-Core for 54%                               32,430.4 um2              area / 0.54
+Cell, tap and macro area, routed, with     17,245 um2                run 019, ``5_4_eco_grt.odb`` (53.21% of
+the ECO's 838 cells                                                  its 32,409.5 um2 core), counted by
+                                                                     ``check-floorplan``
+Core for 54%                               31,935 um2                area / 0.54
 Core inset                                 0.27 um south and north   one row, so the end rails get their vias
-Die at 1.6:1                               228.223 by 142.639 um     1.6 h (h - 0.54) = 32,430.4
-Die on the grids                           228.204 by 142.56 um      4,226 sites of 0.054 um, 528 rows of
-                                                                     0.27 um
-Core on the grids                          228.204 by 142.02 um      y 0.27 to 142.29, 32,409.5 um2
-Run 014's routed area on this core         54.03%
+Die at 1.601:1                             226.530 by 141.514 um     the aspect of the previous outline
+Die on the grids                           226.53 by 141.48 um       4,195 sites of 0.054 um, 524 rows of
+                                                                     0.27 um, 32,049.5 um2
+Core on the grids                          226.53 by 140.94 um       y 0.27 to 141.21, 31,927.1 um2
+Run 019's area on this core                54.01%
 =========================================  ========================  ==========================================
 
-Both sizes are rounded down to the grids. Rounding up (4,227 sites by 529
-rows) would give 32,602 um2, above the specification's limit of 32,600 um2 on
-die area, while the die of 32,532.8 um2 lies within its 31,930 to 32,600 um2.
-The aspect ratio is 1.601. The outline is smaller than the plan's first
-estimate of about 235 by 147 um because the design synthesized to 37,641
-cells, not 48,000. The first outline, 226.368 by 141.48 um, was sized
-from the synthesized cell area of run 001 with 15% allowed for repair, and
-the clock tree trial of run 003 passed 54% on it. Runs 004 to 014 were built
-on a die of 229.392 by 143.37 um, whose core is 2.7% larger, and run 014
-routed at 53.45% there.
+The height is rounded down to the row grid and the width to the site grid.
+The die lies within the specification's 31,930 to 32,600 um2. The previous
+outline, 228.204 by 142.56 um (runs 019 and 020), was derived in the same
+way from run 014's routed area (17,512 um2), which held 2,152 hold buffers
+and the slew repair of a denser grid. Run 019 routed 17,180 um2 on it
+(53.01%) and 17,245 um2 with its ECO's cells (53.21%), under the routed
+window, so the outline was derived again, as this section requires. Run 021
+placed the block on the new outline: every item of ``check-floorplan`` but
+the placed window of the old growth passed, with the placement at 51.98%.
 
-The area that run 014 added after placement is listed below by stage, on the
-core that it was built on and on the present one. The ECO row was measured
-on a copy of run 014's routed database taken through the ECO's repair and
-global route only.
+The area that run 019 added after placement is listed below by stage.
 
 =======================================  ============  ============  ============
-Stage of run 014                         Area um2      Old core      Present core
+Stage of run 019                         Area um2      Its core      Present core
 =======================================  ============  ============  ============
-Placement (``3_place.odb``)              16,610.2      50.70%        51.25%
-Clock tree, repair, 2,152 hold buffers   17,321.7      52.87%        53.45%
-Global route repair, routed layout       17,512.4      53.45%        54.03%
-ECO repair (copy)                        17,595.7      53.70%        54.29%
+Placement (``3_place.odb``)              16,611.0      51.25%        52.03%
+Routed layout before the ECO             17,180.3      53.01%        53.81%
+ECO repair and global route (copy)       17,245.1      53.21%        54.01%
 =======================================  ============  ============  ============
 
-The clock tree and the repairs after placement thus added 902.2 um2, or
-2.78 points of the present core. Run 011 grew by 2.52 points before its ECO
-and by 2.90 with it, on the same outline as run 014.
+The clock tree and the repairs after placement thus added 634 um2, or
+1.99 points of the present core, against 902 um2 in run 014, whose grid left
+more slew repair and whose tree more hold buffers.
 
 ``check-floorplan`` holds the utilization to the two windows below.
 
@@ -159,14 +156,14 @@ and by 2.90 with it, on the same outline as run 014.
 Database                Window          Reason
 ======================  ==============  ==============================================================
 routed (final)          53.5 to 54.5%   half a point is about 1% of the core area, so an outline 1%
-                                        too large or too small fails while the 0.26 point of the
+                                        too large or too small fails while the 0.2 point of the
                                         ECO's repair passes
-placed                  50.7 to 51.7%   the routed window less run 014's 2.8 points of growth, so
+placed                  51.5 to 52.5%   the routed window less run 019's 2.0 points of growth, so
                                         that a placement inside it ends inside the routed window
 ======================  ==============  ==============================================================
 
-The placement of run 018 on the present outline reads 51.25% (16,611.0 um2). If either
-window is missed, the outline is derived again from the measured area.
+If either window is missed, the outline is derived again from the measured
+area.
 ``PLACE_DENSITY`` is 0.55, since the standard cells and taps fill only 36% of
 the row area that macros, halos and the keep-out leave free (5,937 of
 16,461 um2).
@@ -201,17 +198,17 @@ outline, are given below.
 ==============  ================================================  ==========================  ==========================
 Field           Arrangement                                       x um                        y um
 ==============  ================================================  ==========================  ==========================
-Tag banks       two rows of four facing pairs; banks 0 to 7 in    3.0 to 115.88               67.296 to 138.528
+Tag banks       two rows of four facing pairs; banks 0 to 7 in    3.0 to 115.88               66.24 to 137.472
                 the south row, 8 to 15 in the north row, west
                 to east; 10 um channels, 2 um between pairs,
                 4.032 um between rows
-Payload         two facing pairs (even lines, then odd lines),    121.324 to 220.204          0.288 to 84.288
+Payload         two facing pairs (even lines, then odd lines),    119.65 to 218.53            0.288 to 84.288
                 14 um channels, 4 um between pairs, on the
                 core's south edge
-Header pair     one facing pair, 12 um channel, centred over      156.404 to 185.124          90.288 to 123.888
+Header pair     one facing pair, 12 um channel, centred over      154.73 to 183.45            90.288 to 123.888
                 the payload field, 6 um above it
-Keep-out        square of side one fifth of the east edge         199.692 to 228.204          113.94 to 142.56
-                (28.512 um), 28.62 um tall on the row grid
+Keep-out        square of side one fifth of the east edge         198.234 to 226.53           113.13 to 141.48
+                (28.296 um), 28.35 um tall on the row grid
 ==============  ================================================  ==========================  ==========================
 
 The tag rows and the payload field stand on the 0.048 um M4 track grid, so
@@ -224,18 +221,18 @@ estimate were changed to fit them and the outline:
 
 * The tag field of the plan (y 74 to 145 on a 147 um die) needs 71.2 um for
   two rows and a 4 um gap, which left 1.8 um to the north edge. Its top now
-  stands 4.032 um below the north edge, which carries the allocation pins.
+  stands 4.008 um below the north edge, which carries the allocation pins.
 * On the first derived outline (226.4 um wide) the plan's 12 um tag channels
   and 4 um west margin made the tag field (120.9 um) and the payload field
   (98.9 um) overlap in x, since the two fields overlap in y. The tag channels
   are 10 um (6 um of rows between the 2 um halos, for two banks'
-  read-modify-write logic) and the west margin 3 um. On the present 228.2 um
-  outline that leaves 5.444 um between the fields.
+  read-modify-write logic) and the west margin 3 um. On the present 226.5 um
+  outline that leaves 3.77 um between the fields.
 * The payload field sits on the core's south edge (0.288 um, the first M4
   track above the core's 0.27 um), not on the die's, and ends 8 um short of
   the east edge, where the fabric output registers stand beside their pins.
-* The header pair is centred over the payload field at x 156.4 to 185.1 um,
-  6 um above it, clear of the keep-out column by 14.568 um.
+* The header pair is centred over the payload field at x 154.7 to 183.5 um,
+  6 um above it, clear of the keep-out column by 14.784 um.
 
 No macro is closer than 2 um to another or to a pin, and none is flush with an
 edge that carries pins: the payload field stands on the south edge east of

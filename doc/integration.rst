@@ -96,7 +96,7 @@ them is an estimate.
 5.1 Abstract, netlists and pins
 -------------------------------
 
-The abstract is a ``BLOCK`` of 228.204 by 142.56 um. Signal pins are
+On run 019's database the abstract is a ``BLOCK`` of 228.204 by 142.56 um, the outline before the present one (226.53 by 141.48 um). Signal pins are
 0.2 um long at the die edge, on M4 along the west and east edges and on M5
 along the north and south edges, in the order of section 3.4 of the Rusel-LPD
 Flow Description. The supply pins are the M9 straps, 1.5 um wide at a 5 um
@@ -106,7 +106,7 @@ pitch with 45 straps for each rail. The obstructions are listed below.
 Layers     Obstruction
 =========  ==================================================================
 M1 to M8   the whole block, pins included, as OpenROAD writes an abstract
-M1 to M6   the keep-out (x 199.692 to 228.204, y 113.94 to 142.56 um) once
+M1 to M6   the keep-out (x 199.692 to 228.204, y 113.94 to 142.56 um there) once
            more, by name, since it is reserved for the chip's process and
            voltage monitor
 M9         only the parts of the supply straps inside the keep-out, which

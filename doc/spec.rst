@@ -523,7 +523,7 @@ timing mode: both low in ``func``, both high in ``shift``.
 8. Floorplan
 ============
 
-The block is a 1.6:1 rectangle of 228.204 by 142.56 um, sized for 54%
+The block is a 1.6:1 rectangle of 226.53 by 141.48 um, sized for 54%
 utilization of the routed layout. Flits
 enter at the west edge, headers turn north to the tag field, and payload runs
 south-east through the payload field to the fabric pins on the east edge. The
@@ -533,12 +533,12 @@ are in the Rusel-LPD Flow Description, Section 3.
 ==============  ==========================================  ======================  ======================
 Object          Arrangement                                 x (um)                  y (um)
 ==============  ==========================================  ======================  ======================
-Tag field       two rows of four facing pairs, banks 0 to   3.0 to 115.88           67.296 to 138.528
+Tag field       two rows of four facing pairs, banks 0 to   3.0 to 115.88           66.24 to 137.472
                 7 south, 8 to 15 north, 10 um channels
-Payload field   two facing pairs, even then odd lines,      121.324 to 220.204      0.288 to 84.288
+Payload field   two facing pairs, even then odd lines,      119.65 to 218.53        0.288 to 84.288
                 14 um channels
-Header pair     one facing pair over the payload field      156.404 to 185.124      90.288 to 123.888
-Keep-out        square of one fifth of the east edge        199.692 to 228.204      113.94 to 142.56
+Header pair     one facing pair over the payload field      154.73 to 183.45        90.288 to 123.888
+Keep-out        square of one fifth of the east edge        198.234 to 226.53       113.13 to 141.48
 ==============  ==========================================  ======================  ======================
 
 The pins lie by interface: ``rx_*``, ``link_clk`` and ``link_rst_n`` on the

@@ -48,8 +48,8 @@ export SYNTH_MEMORY_MAX_BITS  = 4096
 
 # ---------------------------------------------------------------- floorplan
 # Outline and fields are derived in the flow document, section 3.
-export DIE_AREA           = 0 0 228.204 142.56
-export CORE_AREA          = 0 0.27 228.204 142.29
+export DIE_AREA           = 0 0 226.53 141.48
+export CORE_AREA          = 0 0.27 226.53 141.21
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 2

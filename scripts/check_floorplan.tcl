@@ -57,10 +57,10 @@ set target      [expr {100.0 * $target_utilization}]
 set final_low  [expr {$target - 0.5}]
 set final_high [expr {$target + 0.5}]
 
-# Placed window: the routed window less the 2.8 points (902 um2 on this
-# core) that the clock tree, hold buffers and routing repair added to run 014,
-# so that a placement inside it ends inside the routed window.
-set growth     2.8
+# Placed window: the routed window less the 2.0 points (634 um2 on this
+# core) that the clock tree, the repairs and the ECO added to run 019, so
+# that a placement inside it ends inside the routed window.
+set growth     2.0
 set place_low  [expr {$final_low - $growth}]
 set place_high [expr {$final_high - $growth}]
 
