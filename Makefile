@@ -17,7 +17,7 @@ REPORTS    := $(WORK_HOME)/reports/asap7/rusel_lpd/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_LIST    := LVT RVT SLVT
 
-.PHONY: all tech synth floorplan place cts route eco final views ci function model ci-flow ci-place check-flow check-floorplan early clean-flow bump-sites clock-report
+.PHONY: all tech synth floorplan place cts route eco final views ci function model ci-flow ci-place check-flow check-floorplan early clean-flow bump-sites clock-report integration-report
 
 all: place
 
@@ -256,6 +256,35 @@ check-views:
 	sh scripts/check_flow_log.sh $(VIEW_CHECKS)/*.log -- || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
 	echo "check-views: PASS"
+
+# Clock insertion delay and port timing for the integration notes, from the
+# final layout with sign-off's SPEF of each corner. One session for each
+# corner and mode, since a session with several corners mixes their clock
+# latencies. Scan ports are timed in shift, the mode they work in. The six
+# sessions run side by side, two threads each.
+# INTEGRATION_RUN names the run in the tables.
+INTEGRATION     := $(BUILD)/integration
+INTEGRATION_RUN ?= the present build
+
+integration-report:
+	mkdir -p $(INTEGRATION)
+	rm -f $(INTEGRATION)/*.txt
+	status=0; \
+	sessions=""; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    if [ $$mode = func ]; then groups="rx alloc fab apb"; else groups="scan"; fi; \
+	    LPD_CORNER=$$corner LPD_MODE=$$mode LPD_ODB=$(RESULTS)/6_final.odb \
+	    LPD_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef LPD_SDC=$(PROJECT)/constraints/$$mode.sdc \
+	    LPD_GROUPS="$$groups" LPD_REPORT=$(INTEGRATION)/$${mode}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	      openroad -no_splash -threads 2 -exit scripts/integration_timing.tcl \
+	      > $(INTEGRATION)/$${mode}_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for log in $(INTEGRATION)/*.log; do grep -h -E '^(integration_timing|Error)' $$log; done; \
+	tclsh scripts/integration_report.tcl $(INTEGRATION) "$(INTEGRATION_RUN)" && exit $$status
 
 # Murphi models of the tag tracker, outside CI.
 model:
