@@ -17,4 +17,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 017_grid_proxy,2026-12-23,41d28c2,clock tree database (drop proxy),,,,0,,,,,
 018_balanced_tree,2026-12-23,9d7eb9b,clock tree (four trees; the present one),20.1,,5.0,,,,25.6,14.2,43.6
 019_balanced_signoff,2026-12-23,41d28c2,final before ECO (sign-off; ECO route stopped on DRT-1231),-11.5,-120.4,-11.8,0,0,16975,65.9,30.7,84.9
+020_eco_retry,2026-12-23,e05ffcf,final before ECO (sign-off; ECO route stopped twice on DRT-1231; third attempt unfinished),-26.2,-612.1,-7.4,0,0,17218,71.4,26.5,64.5
 021_outline_placement,2026-12-23,25991f3,placement on the re-derived outline (226.53 x 141.48 um),-28.2,-71.4,,,,16596,,,
