@@ -36,7 +36,7 @@ Each figure names the run that made it (records in `runs/`).
 |---|---|---|---|
 | Sustained ingress | 256 bits a cycle | 256 | 020 (bench) |
 | Flit in to header out | at most 8 cycles | 8 | 020 (bench) |
-| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | coverage check of `make function` on the testbench of this revision (before: 99.6%, 99.0%, run 014) |
+| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | coverage check of CI on 365e79e (675 of 675 lines, 308 of 310 branches; before: 99.6%, 99.0%, run 014) |
 | Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16 | 020 |
 | Setup, extracted, SS | no violation | -26.2 ps, 58 endpoints, before the ECO | 020 |
 | Hold, extracted | no violation | -7.4 ps at FF, -4.3 ps at SS, before the ECO | 020 |
