@@ -49,9 +49,9 @@ Target                Reads                               Limit                 
                                                                                     ``6_final.odb``: "6_final.odb         their mean, clock-pin slew
                                                                                     missing"                              43.6 ps
 ``check-floorplan``   final or placed odb, chain list     utilization 53.5 to       copies of run 010's ``5_route.odb``:  PASS, 16 of 16 on the present
-                      ``scan_chains.tsv``                 54.5% routed and 50.7 to  an M8 segment added to a signal net   outline's ``3_place.odb``:
-                                                          51.7% placed, nothing in  gave ``layers/wires`` 1 above M7, an  51.25%, longest chain 514
-                                                          the keep-out, signal      M3 segment in the keep-out gave       flops
+                      ``scan_chains.tsv``                 54.5% routed and 51.5 to  an M8 segment added to a signal net   outline's ``3_place.odb``
+                                                          52.5% placed, nothing in  gave ``layers/wires`` 1 above M7, an  (run 021): 51.98%, longest
+                                                          the keep-out, signal      M3 segment in the keep-out gave       chain 514 flops
                                                           wiring on M1 to M7, only  ``keepout/metal`` 1 inside, an M9
                                                           VDD and VSS on M8 and     box on a signal net gave
                                                           M9, chains of at most     ``layers/supply`` 1 on other nets.
@@ -64,29 +64,32 @@ Target                Reads                               Limit                 
                                                                                     Description, section 9)
 ====================  ==================================  ========================  ====================================  ==============================
 
-On the final database of run 019, routed and taken through ``finish``
+On the final database of run 020, routed and taken through ``finish``
 without its timing ECO, whose detailed route stopped, ``make own-checks``
-gave the results listed below.
+gave the results listed below. The run was built at e05ffcf, whose
+utilization windows (53.5% to 54.5% routed) and stage margins it was judged
+against.
 
 ====================  ===================================================================
-Target                Result (run 019, before the ECO)
+Target                Result (run 020, before the ECO)
 ====================  ===================================================================
 ``scan-shift``        PASS, 16 chains
 ``reset-x``           PASS, 1,000 link and 94 APB samples, none unknown
 ``slvt-share``        PASS
-``rc-correlation``    PASS, every layer within 4% (M5 C -4.0%)
-``stage-margins``     FAIL at 105 and 47 ps, 90.0% placed and 77.0% after the tree; 120.9
-                      and 71.1 ps needed, now set as the margins
+``rc-correlation``    PASS, 6 layers within 8%
+``stage-margins``     FAIL: placement at 121 ps PASS (98.3% met, 106 ps needed), tree at
+                      72 ps FAIL (90.6% met, 92 ps needed); both set from run 019
 ``cell-count``        37,641 cells, 21.6% under the planned 48,000
-``clock-report``      final layout: flops within 65.9 ps, port registers within 30.7 ps of
-                      their mean, clock-pin slew 84.9 ps at SS
-``check-floorplan``   FAIL on utilization alone, 53.01% routed; the other 17 items pass
+``clock-report``      final layout: flops within 71.4 ps, port registers within 26.5 ps of
+                      their mean, clock-pin slew 64.5 ps at SS
+``check-floorplan``   FAIL on utilization alone, 53.13% routed; the other 17 items pass
 ====================  ===================================================================
 
-Under the present utilization window, run 014's final database fails
-``check-floorplan`` at 53.45%, because it was built on the previous outline.
-The present outline is derived from it in the Rusel-LPD Flow Description,
-section 3.1.
+Run 019 gave the same results, with utilization at 53.01% and the stage
+margins judged at 105 and 47 ps. The outline was derived again from run
+019's area (Rusel-LPD Flow Description, section 3.1), and run 021 placed
+it. The new placed window was seen to fail on run 020's placement on the
+previous outline (51.25%).
 
 2. Methods
 ==========
