@@ -807,7 +807,16 @@ error, or a cell that is not found, stops the stage. On a copy of run 019's
 ECO database the first attempt stopped on that pin as before, the second
 routed the flop's five nets from their guides and passed the point of the
 first failure. It was stopped at 40% of its first iteration to free memory
-for run 020, so the whole route is first seen there.
+for run 020.
+
+In run 020 the first attempt stopped on the same pin after 16 min. The
+second routed past it, ended its first two passes at 2,965 and 1,242
+violations, and stopped in its third on the SE pin of another scan flop on a
+kept scan-enable net. The router names such pins one at a time, in
+whichever pass first visits the net, so a retry that routes again from the
+start can cost a whole route for each pin, and the stage's time is not
+bounded. Pins that lose their access point must be found before routing,
+which the flow does not do yet.
 
 Fill goes back, and the result replaces ``5_route.odb``, from which
 ``final`` continues. Where any of the three sessions fails, ``make eco``

@@ -9,7 +9,8 @@
 # slack that covers 95% of the 1,000 worst endpoints of run 019, the first
 # full run with the balanced tree, on its routed layout before the ECO
 # (120.9 and 71.1 ps). Placement has ideal clocks, so its margin also holds
-# the tree's skew and the derates on clock paths. The next full run must
-# meet them unchanged to confirm them.
+# the tree's skew and the derates on clock paths. Run 020, the next full
+# run, confirmed the placement margin (106 ps needed) and not the tree margin
+# (92 ps needed), on its layout before the ECO.
 set stage_margin(place)  121
 set stage_margin(cts)    72
