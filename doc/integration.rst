@@ -555,7 +555,7 @@ SS view timed once before the model with the SDC's      ``fab_valid`` clock-to-o
 TT view missing; TT view cut short                      missing view; read error (STA-1866)
 reason of the ``scan_out`` false path taken out         ``sdc/func/reasons``
 ``fab_ready`` budget changed from 420 to 400 ps         ``sdc/func/equal``
-``source`` of the sign-off helper added                 ``sdc/shift/plain``
+``source`` line of a sign-off script added              ``sdc/shift/plain``
 reference pin renamed to one not in the design          read error (STA-0130) and an unmatched pin
 ======================================================  ===================================================
 
