@@ -616,6 +616,8 @@ ECO         ``LPD_ECO_HOLD_MARGIN``                       10 ps, against extract
 \           ``LPD_ECO_SLEW_MARGIN``, ``_CAP_MARGIN``      15%, 10%, as before routing, since changed nets
                                                           are estimated (run 016)
 \           ``LPD_ECO_ROUTE_ATTEMPTS``                    4 routes at most after DRT-1231 (run 019)
+\           ``LPD_ECO_LONG_PIN``                          0.5 um: kept nets on longer pins are routed
+                                                          again (runs 019 and 020, section 10)
 ==========  ============================================  ===============================================
 
 9. Checks
@@ -815,8 +817,27 @@ violations, and stopped in its third on the SE pin of another scan flop on a
 kept scan-enable net. The router names such pins one at a time, in
 whichever pass first visits the net, so a retry that routes again from the
 start can cost a whole route for each pin, and the stage's time is not
-bounded. Pins that lose their access point must be found before routing,
-which the flow does not do yet.
+bounded. Pins that lose their access point must be found before routing.
+
+The router's code (its worker's net set-up) takes each end of a kept wire
+that lies on a pin's shape as that pin's connection in the routing window
+that holds the end, and adds only the pin's access points that lie inside
+the same window; with none there it stops with DRT-1231. Windows end on the
+edges of the global-routing cells, 0.57 um apart, and their offsets change
+from one iteration to the next. A pin that is shorter than a cell seldom
+straddles an edge between a wire's end and every access point; the SE pin
+of the scan flops is an M2 bar 1.02 um long, with its vias and so its access
+points at the two ends, and a kept wire can end on its middle. Both stops so
+far were on such pins. Before the route, therefore, ``flow/eco_route.tcl``
+removes the wires of every kept net on a pin whose shape on a routing layer
+is longer than ``LPD_ECO_LONG_PIN`` (0.5 um), which routes those nets again
+from their guides (FLW-0987 counts the pins of each such cell pin, FLW-0988
+the nets). The retry after DRT-1231 stays as the fallback for any pin that
+this rule misses. On the small stock design of the flow library's platform
+(about 400 nets) the step removed the wires of 12 nets on the full adder's
+M2 pins and the route finished in its first attempt; this is a check of the
+script, not of the rule, since that design had not stopped with DRT-1231
+before.
 
 Fill goes back, and the result replaces ``5_route.odb``, from which
 ``final`` continues. Where any of the three sessions fails, ``make eco``

@@ -119,6 +119,11 @@ export LPD_ECO_CAP_MARGIN  = 10
 # The ECO's detailed route is run again after DRT-1231 (a kept net's pin
 # without access point) with that cell's nets unrouted, at most this often.
 export LPD_ECO_ROUTE_ATTEMPTS = 4
+# Kept nets on a pin whose shape on a routing layer is longer than this, in
+# um, lose their wires before the ECO's route (flow/eco_route.tcl): the scan
+# flops' 1.02 um SE bar on M2 stopped the route in runs 019 and 020. The
+# router's windows end on the global-routing cells' edges, 0.57 um apart.
+export LPD_ECO_LONG_PIN = 0.5
 
 # ---------------------------------------------------------------- cell lists
 # Written by flow/tech_setup.tcl before the flow starts.

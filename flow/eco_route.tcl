@@ -18,6 +18,62 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 970 "$wired signal nets arrive with wires"
 
+# ---------------------------------------------------------------- long pins
+# The router takes a kept wire's end that lies on a pin's shape as that pin's
+# connection in the routing window that holds the end, and stops with
+# DRT-1231 if none of the pin's access points lies in that window. A pin
+# whose shape on a routing layer is long, such as the 1.02 um M2 bar of the
+# scan flops' SE pin, can carry a kept wire's end away from its access
+# points, which stand near its vias; both DRT-1231 stops of runs 019 and 020
+# were on such SE pins. Before the route, every kept net on a pin with a
+# shape longer than LPD_ECO_LONG_PIN (um) on a routing layer loses its
+# wires and is routed again from its guides.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set long_limit [expr {round($::env(LPD_ECO_LONG_PIN) * $dbu)}]
+set min_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set long_terms [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set longest 0
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    if {[$layer getRoutingLevel] < $min_level} continue
+                    set length [expr {max([$box getDX], [$box getDY])}]
+                    if {$length > $longest} { set longest $length }
+                }
+            }
+            if {$longest > $long_limit} {
+                dict set long_terms $mterm [format "%s/%s %.3f" [$master getName] [$mterm getName] [expr {double($longest) / $dbu}]]
+            }
+        }
+    }
+}
+set long_nets [dict create]
+set used_terms [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {![dict exists $long_terms $mterm]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set long_nets $net 1
+        dict incr used_terms [dict get $long_terms $mterm]
+    }
+}
+dict for {term count} $used_terms {
+    utl::info FLW 987 "kept nets on long pin [lindex $term 0] ([lindex $term 1] um): $count pins"
+}
+foreach net [dict keys $long_nets] {
+    odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 988 "[dict size $long_nets] kept nets on pins longer than $::env(LPD_ECO_LONG_PIN) um lose their wires before the route"
+
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -32,7 +88,6 @@ if {[env_var_exists_and_non_empty dbProcessNode]} {
 # times; any other error, or a pin that cannot be found, stops the stage.
 set capture $::env(LOG_DIR)/5_4_eco_route_attempt.log
 set attempts $::env(LPD_ECO_ROUTE_ATTEMPTS)
-set block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {
     utl::teeFileBegin $capture
     set failed [catch {detailed_route {*}$drt_args} message]
