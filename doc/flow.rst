@@ -827,7 +827,10 @@ edges of the global-routing cells, 0.57 um apart, and their offsets change
 from one iteration to the next. A pin that is shorter than a cell seldom
 straddles an edge between a wire's end and every access point; the SE pin
 of the scan flops is an M2 bar 1.02 um long, with its vias and so its access
-points at the two ends, and a kept wire can end on its middle. Both stops so
+points at the two ends, and a kept wire can end on its middle. (The router's
+pin access, run alone on run 023's global-route database, put the preferred
+SE access point of all 7,814 scan flops on M1 at 0.225 or 1.215 um from the
+cell's edge.) Both stops so
 far were on such pins. Before the route, therefore, ``flow/eco_route.tcl``
 removes the wires of every kept net on a pin whose shape on a routing layer
 is longer than ``LPD_ECO_LONG_PIN`` (0.5 um), which routes those nets again
