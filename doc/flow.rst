@@ -617,7 +617,7 @@ ECO         ``LPD_ECO_HOLD_MARGIN``                       10 ps, against extract
                                                           are estimated (run 016)
 \           ``LPD_ECO_ROUTE_ATTEMPTS``                    4 routes at most after DRT-1231 (run 019)
 \           ``LPD_ECO_LONG_PIN``                          0.5 um: kept nets on longer pins are routed
-                                                          again (runs 019 and 020, section 10)
+                                                          again (runs 019, 020 and 022, section 10)
 ==========  ============================================  ===============================================
 
 9. Checks
@@ -840,7 +840,11 @@ this rule misses. On the small stock design of the flow library's platform
 (about 400 nets) the step removed the wires of 12 nets on the full adder's
 M2 pins and the route finished in its first attempt; this is a check of the
 script, not of the rule, since that design had not stopped with DRT-1231
-before.
+before. On the block, in run 022, the step removed the wires of 183 kept
+nets (the scan-enable nets on 7,725 SE pins, and 2 NAND3x2 inputs), and the
+route finished in its first attempt: seven iterations, 5,349 violations
+after the first and none after the seventh, in 68 min. One run without a
+stop does not prove that no pin can stop the route, so the retry stays.
 
 Fill goes back, and the result replaces ``5_route.odb``, from which
 ``final`` continues. Where any of the three sessions fails, ``make eco``

@@ -19,4 +19,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 019_balanced_signoff,2026-12-23,41d28c2,final before ECO (sign-off; ECO route stopped on DRT-1231),-11.5,-120.4,-11.8,0,0,16975,65.9,30.7,84.9
 020_eco_retry,2026-12-23,e05ffcf,final before ECO (sign-off; ECO route stopped twice on DRT-1231; third attempt unfinished),-26.2,-612.1,-7.4,0,0,17218,71.4,26.5,64.5
 021_outline_placement,2026-12-23,25991f3,placement on the re-derived outline (226.53 x 141.48 um),-28.2,-71.4,,,,16596,,,
+022_eco_landed,2026-12-24,d32261a,final after ECO (sign-off OPEN; ECO routed in one attempt),-42.3,,-19.7,0,0,17052.7,73.1,47.4,48.5
 023_fanout_trial,2026-12-23,d32261a,global route (trial: fanout limit 32 in the flow's constraints),20.6,,-1.5,0,,,,,
