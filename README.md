@@ -8,22 +8,21 @@ drops failed packets whole and passes good ones to the fabric. The block is
 one flat level, `rusel_lpd`, implemented on ASAP7 at 1.0625 GHz (941 ps) with
 22 SRAM macros.
 
-![Routed rusel_lpd (run 020)](runs/020_eco_retry.png)
+![Routed rusel_lpd (run 022)](runs/022_eco_landed.png)
 
-**Status: not signed off.** Run 020 (`make signoff` on a clean clone of
-e05ffcf) is the latest full run: the outline of run 019, the grid with dense
-M5 over the macros only, and the clock tree with its second balance pass.
-Its timing ECO repaired setup, hold and slew in its own timing, but the
-ECO's detailed route stopped on DRT-1231 (a kept scan-enable pin without
-access point) twice, at two pins in turn, so sign-off judged the routed layout
-before the ECO, in a copy of the build folder. DRC, LVS, gate-level
-simulation, equivalence, crossings, the drop from bumps (1.77% and 1.92%),
-the clock-pin slew (56.1 ps) and port skew (18.9 ps) pass. Setup misses by
-26.2 ps and hold by 7.4 ps, 96 pins exceed the slew limit on one long
-egress net, and routed utilization is 53.13%, under the floorplan check's
-window. The outline has since been derived again for 54% (226.53 by
-141.48 um, placed in run 021) but not yet routed. Every miss stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** Run 022 (`make signoff` on a clean clone of
+547746c, advanced to d32261a before any stage that d32261a changes) is the
+latest full run, on the outline derived for 54% (226.53 by 141.48 um). Its
+timing ECO routed in one attempt, so sign-off judged the layout with the ECO
+in it, and gave SIGNOFF OPEN: 26 checks pass, among them DRC, LVS,
+gate-level simulation, equivalence, crossings, the drop from bumps (1.83%
+and 1.93%), clock-pin slew (40.8 ps) and port skew (16.7 ps). Setup misses
+by 42.3 ps at SS and 27 pins exceed the slew limit at FF, all on one egress
+enable net of 87 loads; hold misses by 19.7 ps at FF on eight scan paths.
+Routed utilization is 54.04%, inside the floorplan check's window, and every
+own check passes but the tree stage's margin. Every miss stands in
+`signoff/pending` with its figure and cause. Release 1.0 is not made: no
+run has passed sign-off.
 
 **RTL freeze:** the RTL is frozen as of commit 0ff8e40 (`rtl/` last changed at 090422f).
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -34,28 +33,28 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained ingress | 256 bits a cycle | 256 | 020 (bench) |
-| Flit in to header out | at most 8 cycles | 8 | 020 (bench) |
-| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | coverage check of CI on 365e79e (675 of 675 lines, 308 of 310 branches; before: 99.6%, 99.0%, run 014) |
-| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16 | 020 |
-| Setup, extracted, SS | no violation | -26.2 ps, 58 endpoints, before the ECO | 020 |
-| Hold, extracted | no violation | -7.4 ps at FF, -4.3 ps at SS, before the ECO | 020 |
-| Port registers | within 47 ps of the mean | 18.9 ps, 0 of 1,431 over | 020 |
-| Clock-pin slew at TT | at most 60 ps | 56.1 ps, 0 of 7,818 pins over | 020 |
-| Slew, capacitance | Liberty and SDC limits | slew: 96 pins over 320 ps at FF (worst 378 ps), 70 at TT, before the ECO; capacitance pass | 020 |
-| Utilization | 54% final | 53.13% routed; 51.98% placed on the new outline | 020; 021 |
-| Outline | 1.6:1, 31,930 to 32,600 um2 | 228.204 x 142.56 um, 32,533 um2 (run 020); now 226.53 x 141.48 um, 32,049.5 um2 | 020; 021 |
-| Detailed route | no violation | 0 (1 h 54 min); the ECO's route did not finish | 020 |
-| Static IR drop | 2.5% per rail | 1.77% VDD, 1.92% VSS from bumps on a 40 um grid | 020 |
-| Power at TT | (report) | 176.4 mW | 020 |
-| DRC, LVS, gate-level simulation | no marker, match, pass | pass (105,334 markers of stock-block rules not judged) | 020 |
-| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 020 |
-| Scan shift through every chain | own check | pass, 16 chains | 020 |
-| No unknown control output after reset | own check | pass | 020 |
-| SLVT share | at most 35% of cells | pass | 020 |
-| RC correlation | 8% per layer | pass, 6 layers within 8% | 020 |
-| Stage margins | 95% of 1,000 endpoints | placement 121 ps (set from run 019) confirmed, 98.3% met; tree 72 ps not, 90.6% met, 92 ps needed | 020 |
-| Clock tree at SS (own report) | (report) | flops within 71.4 ps, port registers within 26.5 ps of their mean on the final layout; 25.6 and 14.2 ps after the tree | 020 |
+| Sustained ingress | 256 bits a cycle | 256 | 022 (bench) |
+| Flit in to header out | at most 8 cycles | 8 | 022 (bench) |
+| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 022 (sign-off's coverage check) |
+| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16; 44,759 placed in the final layout | 022 |
+| Setup, extracted, SS | no violation | -42.3 ps, 39 endpoints (fab_ready into the egress skid); TT +67.8 ps, FF +122.9 ps | 022 |
+| Hold, extracted | no violation | -19.7 ps at FF (8 endpoints), -11.5 ps at TT (3); SS +5.8 ps | 022 |
+| Port registers | within 47 ps of the mean | 16.7 ps at SS, 0 of 1,431 over | 022 |
+| Clock-pin slew at TT | at most 60 ps | 40.8 ps, 0 of 7,818 pins over | 022 |
+| Slew, capacitance | Liberty and SDC limits | slew: 27 pins over 320 ps at FF (worst 334.8 ps), none at TT and SS; capacitance pass | 022 |
+| Utilization | 54% final | 54.04% routed, inside 53.5% to 54.5% | 022 |
+| Outline | 1.6:1, 31,930 to 32,600 um2 | 226.53 x 141.48 um, 32,049.5 um2 | 022 |
+| Detailed route | no violation | 0 (1 h 51 min); the ECO's route 0 (68 min, first attempt) | 022 |
+| Static IR drop | 2.5% per rail | 1.83% VDD, 1.93% VSS from bumps on a 40 um grid | 022 |
+| Power at TT | (report) | 176.4 mW | 022 |
+| DRC, LVS, gate-level simulation | no marker, match, pass | pass (103,845 markers of stock-block rules not judged) | 022 |
+| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 022 |
+| Scan shift through every chain | own check | pass, 16 chains | 022 |
+| No unknown control output after reset | own check | pass | 022 |
+| SLVT share | at most 35% of cells | pass, 4.2% | 022 |
+| RC correlation | 8% per layer | pass, 6 layers within 8% | 022 |
+| Stage margins | 95% of 1,000 endpoints | placement 121 ps (set from run 019) confirmed again, 97.8% met; tree 72 ps not, 73.3% met, 104.1 ps needed | 022 |
+| Clock tree at SS (own report) | (report) | flops within 31.2 ps after the tree, 73.1 ps on the final layout; port registers within 15.9 and 47.4 ps of their mean | 022 |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -89,7 +88,7 @@ then the flow's constraint and supply checks and `signoff run --early` on the
 placed database side by side, and the floorplan and scan check (`make
 ci-flow`). Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco` (timing ECO on the routed database; where it fails the flow goes on without it and `make signoff` exits non-zero), `make final`, `make views` (hand-off views: GDS, LEF, netlists, pin order, SPEF, Liberty per corner, SDC per mode and a manifest; tried on run 019's final layout), `make check-views` (the views against the final database), `make integration-report` (clock insertion delay and port timing per corner for the integration notes, from the final layout and sign-off's SPEF), `make bump-sites` (the supply bumps of the sign-off configuration), `make clock-report` (insertion delay and skew of `link_clk`), `make own-checks` (the project's
+`make eco` (timing ECO on the routed database; where it fails the flow goes on without it and `make signoff` exits non-zero), `make final`, `make views` (hand-off views: GDS, LEF, netlists, pin order, SPEF, Liberty per corner, SDC per mode and a manifest; built and checked on run 022's final layout), `make check-views` (the views against the final database), `make integration-report` (clock insertion delay and port timing per corner for the integration notes, from the final layout and sign-off's SPEF), `make bump-sites` (the supply bumps of the sign-off configuration), `make clock-report` (insertion delay and skew of `link_clk`), `make own-checks` (the project's
 own checks of `doc/checks.rst`), `make signoff` (everything from a clean build
 to GDS, then `signoff` and the own checks), `make signoff-resume` (the same from the stages already built) and `make model` (the Murphi
 models).
