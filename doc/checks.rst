@@ -64,32 +64,32 @@ Target                Reads                               Limit                 
                                                                                     Description, section 9)
 ====================  ==================================  ========================  ====================================  ==============================
 
-On the final database of run 020, routed and taken through ``finish``
-without its timing ECO, whose detailed route stopped, ``make own-checks``
-gave the results listed below. The run was built at e05ffcf, whose
-utilization windows (53.5% to 54.5% routed) and stage margins it was judged
-against.
+On the final database of run 022, routed with its timing ECO and taken
+through ``finish``, ``make own-checks`` gave the results listed below. The
+run was built at d32261a, whose utilization windows (53.5% to 54.5%
+routed) and stage margins it was judged against.
 
 ====================  ===================================================================
-Target                Result (run 020, before the ECO)
+Target                Result (run 022)
 ====================  ===================================================================
 ``scan-shift``        PASS, 16 chains
 ``reset-x``           PASS, 1,000 link and 94 APB samples, none unknown
-``slvt-share``        PASS
+``slvt-share``        PASS, 4.2%
 ``rc-correlation``    PASS, 6 layers within 8%
-``stage-margins``     FAIL: placement at 121 ps PASS (98.3% met, 106 ps needed), tree at
-                      72 ps FAIL (90.6% met, 92 ps needed); both set from run 019
+``stage-margins``     FAIL: placement at 121 ps PASS (97.8% met, 109.3 ps needed), tree at
+                      72 ps FAIL (73.3% met, 104.1 ps needed); both set from run 019
 ``cell-count``        37,641 cells, 21.6% under the planned 48,000
-``clock-report``      final layout: flops within 71.4 ps, port registers within 26.5 ps of
-                      their mean, clock-pin slew 64.5 ps at SS
-``check-floorplan``   FAIL on utilization alone, 53.13% routed; the other 17 items pass
+``clock-report``      final layout: flops within 73.1 ps, port registers within 47.4 ps of
+                      their mean, clock-pin slew 48.5 ps at SS
+``check-floorplan``   PASS, 18 items, 54.04% routed
 ====================  ===================================================================
 
-Run 019 gave the same results, with utilization at 53.01% and the stage
-margins judged at 105 and 47 ps. The outline was derived again from run
-019's area (Rusel-LPD Flow Description, section 3.1), and run 021 placed
-it. The new placed window was seen to fail on run 020's placement on the
-previous outline (51.25%).
+Run 020, judged before its ECO, failed the floorplan check on utilization
+alone (53.13% on the previous outline) and gave 90.6% for the tree margin.
+The outline was derived again from run 019's area (Rusel-LPD Flow
+Description, section 3.1), run 021 placed it, and run 022 routed it. The
+new placed window was seen to fail on run 020's placement on the previous
+outline (51.25%).
 
 2. Methods
 ==========
@@ -193,10 +193,17 @@ the 8% that the RC correlation allows. Run 011, the first full run with a
 final database before its ECO, needed 98.5 ps after placement and 46.7 ps
 after the tree (53.5% and 87.5% met at 31 ps), and 104.2 and 45.8 ps after
 the ECO, because placement is timed with ideal clocks and repair closes each
-stage to zero. The margins are now 105 and 47 ps. Run 011 meets them by
+stage to zero. The margins were then 105 and 47 ps. Run 011 met them by
 construction. Run 014, the first test of them, needed 161.7 and 112.2 ps
 before its ECO, because its routes ran longer than the estimates of every
-stage; the margins were left as they are.
+stage. Run 019, the first full run with the balanced tree, set them to 121
+and 72 ps (120.9 and 71.1 ps needed on its layout before the ECO). Run 020
+confirmed the placement margin (106 ps needed) and not the tree margin (92
+ps), both before its ECO. Run 022, the first with the ECO in the layout,
+confirmed the placement margin again (109.3 ps needed, 97.8% met) and not
+the tree margin (104.1 ps needed, 73.3% met). Its worst endpoints are the
+egress paths of one 87-load net whose wire delay no stage before routing
+sees; the margin is left at 72 ps until a run without such nets judges it.
 
 2.6 Cell count and chain length
 -------------------------------

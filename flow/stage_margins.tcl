@@ -11,6 +11,8 @@
 # (120.9 and 71.1 ps). Placement has ideal clocks, so its margin also holds
 # the tree's skew and the derates on clock paths. Run 020, the next full
 # run, confirmed the placement margin (106 ps needed) and not the tree margin
-# (92 ps needed), on its layout before the ECO.
+# (92 ps needed), on its layout before the ECO. Run 022, with the ECO in its
+# layout, confirmed the placement margin again (109.3 ps needed) and not the
+# tree margin (104.1 ps needed, on the paths of one 87-load egress net).
 set stage_margin(place)  121
 set stage_margin(cts)    72
