@@ -11,11 +11,12 @@ hard block with 22 SRAM macros inside. This note gives what the chip level
 must provide and may rely on. Port behaviour is in the Rusel-LPD Interface
 Specification.
 
-The figures of Sections 4 to 10 come from run 019, the final layout before its timing
-ECO, which did not land. Run 019 is not signed off: setup misses by 11.5 ps
-at SS inside the block, hold by 11.8 ps at SS on ``scan_in[2]``, and the
-clock-pin slew by 19.5 ps at TT. The tables will be replaced by those of the
-release run. Clock and port figures are written by ``make
+The figures of Sections 4 to 11 come from run 022, the final layout with its
+timing ECO, at d32261a. Run 022 is not signed off: inside the block setup
+misses by 42.3 ps at SS on the paths from ``fab_ready`` into the egress
+registers, hold by 19.7 ps at FF on eight scan paths, and 27 pins of one
+egress net exceed the slew limit at FF. Release 1.0 is not made, and the
+tables will be replaced by those of the release run. Clock and port figures are written by ``make
 integration-report`` (``scripts/integration_timing.tcl`` and
 ``scripts/integration_report.tcl``), with the sign-off parasitics of each
 corner and the committed constraints, one session per corner and mode.
@@ -75,31 +76,31 @@ The delay is counted from the clock pin, which is driven by
 between the early and late arrival, so the 5% derate of sign-off is taken
 out. The SRAM clock pins hang on the register tree of ``link_clk`` and see
 the same insertion delay as the flops around them. The delay at each corner
-of run 019 is listed below, in ps.
+of run 022 is listed below, in ps.
 
 ============  ======  ===================  =====  ======  ======  ======  ======
 Clock         Corner  Sinks                Pins   Min     Mean    Max     Spread
 ============  ======  ===================  =====  ======  ======  ======  ======
-``link_clk``  SS      registers            7,699  303.9   325.1   366.7   62.8
-``link_clk``  SS      SRAM clock pins      40     302.0   326.1   366.7   64.7
-``link_clk``  TT      registers            7,699  224.1   244.4   279.9   55.8
-``link_clk``  TT      SRAM clock pins      40     221.7   243.8   278.3   56.6
-``link_clk``  FF      registers            7,699  179.6   198.5   232.1   52.5
-``link_clk``  FF      SRAM clock pins      40     175.4   196.5   227.3   51.9
-``apb_pclk``  SS      registers            119    100.2   103.2   105.7   5.5
-``apb_pclk``  TT      registers            119    73.7    76.2    78.2    4.4
-``apb_pclk``  FF      registers            119    58.6    60.8    62.5    3.9
+``link_clk``  SS      registers            7,699  289.1   313.0   358.1   69.0
+``link_clk``  SS      SRAM clock pins      40     298.6   313.2   332.6   34.0
+``link_clk``  TT      registers            7,699  214.2   232.8   277.9   63.7
+``link_clk``  TT      SRAM clock pins      40     220.5   230.6   245.2   24.7
+``link_clk``  FF      registers            7,699  171.9   187.7   231.9   60.0
+``link_clk``  FF      SRAM clock pins      40     174.1   184.0   199.2   25.1
+``apb_pclk``  SS      registers            119    100.3   102.7   104.8   4.5
+``apb_pclk``  TT      registers            119    73.9    75.8    78.1    4.1
+``apb_pclk``  FF      registers            119    58.9    60.5    62.9    4.0
 ============  ======  ===================  =====  ======  ======  ======  ======
 
 Registers include the four reset synchronizer flops and leave out the 60
 clock gates. The mean register arrival is the reference of the port budgets
-in Section 3, and sign-off reports the same means (325.1, 244.4 and 198.5 ps
+in Section 3, and sign-off reports the same means (313.0, 232.8 and 187.7 ps
 for ``link_clk``). The spread covers every register. The registers next to the
-ports lie within 14.1 ps of their own mean at SS, against sign-off's limit of
+ports lie within 16.7 ps of their own mean at SS, against sign-off's limit of
 47.05 ps.
 
-The pin net of ``link_clk`` runs 87 and 118 um from the pin to the first two
-tree buffers. The table below gives its load and the arrival at those
+The pin net of ``link_clk`` runs from the pin to the first two tree buffers.
+The table below gives its load and the arrival at those
 buffers, which is the driver's delay together with the pin wire. Every figure
 above includes it. A chip driver other than ``BUFx4_ASAP7_75t_L`` changes
 this part of the insertion delay only.
@@ -107,12 +108,12 @@ this part of the insertion delay only.
 ============  ======  ==============  ======================
 Clock         Corner  Pin load (fF)   At the first buffers
 ============  ======  ==============  ======================
-``link_clk``  SS      17.42 to 17.77  37.9 to 40.0 ps
-``link_clk``  TT      17.52 to 17.86  30.5 to 32.5 ps
-``link_clk``  FF      17.66 to 18.00  26.9 to 28.8 ps
-``apb_pclk``  SS      4.10 to 4.31    8.4 ps
-``apb_pclk``  TT      4.17 to 4.37    6.3 ps
-``apb_pclk``  FF      4.26 to 4.46    5.0 ps
+``link_clk``  SS      15.93 to 16.34  34.0 to 34.8 ps
+``link_clk``  TT      16.05 to 16.46  26.6 to 27.4 ps
+``link_clk``  FF      16.24 to 16.64  22.9 to 23.8 ps
+``apb_pclk``  SS      4.07 to 4.28    8.3 ps
+``apb_pclk``  TT      4.13 to 4.34    6.2 ps
+``apb_pclk``  FF      4.23 to 4.43    4.9 ps
 ============  ======  ==============  ======================
 
 5. Port timing
@@ -126,7 +127,7 @@ follows:
 
 * The setup requirement is how long before the capturing edge an input must
   arrive. It is negative where the input may arrive after the edge at the
-  pin, because the edge reaches the registers about 325 ps later at SS.
+  pin, because the edge reaches the registers about 313 ps later at SS.
 * The hold requirement is how long after the edge an input must stay.
 * Clock to output is how long after the launching edge an output switches,
   at most (max) and at least (min).
@@ -136,65 +137,67 @@ it. Budgets count from the mean register arrival of Section 4, so they move
 with the corner. The slack is the worst of the interface and equals
 sign-off's port slack within 0.05 ps at every port.
 
-The inputs of run 019 are listed below. The scan inputs are timed in
+The inputs of run 022 are listed below. The scan inputs are timed in
 ``shift`` at 100 MHz, the only mode in which they carry data.
 
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 Interface                 Clock         Corner  Ports  Setup    Budget    Slack     Hold     Budget   Slack
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
-link layer (``rx_``)      ``link_clk``  SS      258    -95.4    214.2     309.7     260.5    303.4    42.9
-                                        TT             -84.2    299.6     383.8     206.0    227.5    21.5
-                                        FF             -73.0    349.2     422.2     179.5    185.1    5.6
-allocation (``alloc_``)   ``link_clk``  SS      26     -82.0    124.2     206.2     238.9    303.4    64.4
-                                        TT             -78.4    209.6     288.1     199.8    227.5    27.7
-                                        FF             -72.6    259.2     331.8     177.7    185.1    7.4
-fabric (``fab_``)         ``link_clk``  SS      1      158.1    174.2     16.2      258.2    303.4    45.1
-                                        TT             150.6    259.6     109.1     201.8    227.5    25.7
-                                        FF             150.1    309.2     159.1     172.4    185.1    12.7
-APB (``apb_``)            ``apb_pclk``  SS      20     310.4    5,388.6   5,078.2   73.0     95.0     22.0
-                                        TT             300.0    5,417.9   5,117.9   59.6     70.3     10.7
-                                        FF             296.7    5,434.7   5,138.0   52.4     56.2     3.9
-scan, chains 0 to 14      ``link_clk``  SS      15     -55.4    5,153.2   5,208.6   315.1    303.4    -11.8
-                                        TT             -31.4    5,238.6   5,270.1   235.5    227.5    -8.0
-                                        FF             -20.7    5,288.2   5,308.9   192.1    185.1    -7.0
-scan, chain 15            ``apb_pclk``  SS      1      283.7    5,388.6   5,104.9   71.0     95.0     24.0
-                                        TT             284.8    5,417.9   5,133.0   60.3     70.3     9.9
-                                        FF             285.6    5,434.7   5,149.1   51.6     56.2     4.7
+link layer (``rx_``)      ``link_clk``  SS      258    -79.9    226.0     305.9     248.3    291.1    42.8
+                                        TT             -72.9    312.9     385.8     196.1    217.6    21.5
+                                        FF             -65.2    360.3     425.5     167.9    174.6    6.7
+allocation (``alloc_``)   ``link_clk``  SS      26     -73.0    136.0     209.0     230.7    291.1    60.4
+                                        TT             -65.2    222.9     288.1     189.1    217.6    28.5
+                                        FF             -59.1    270.3     329.4     167.3    174.6    7.3
+fabric (``fab_``)         ``link_clk``  SS      1      228.3    186.0     -42.3     252.5    291.1    38.6
+                                        TT             205.1    272.9     67.8      195.2    217.6    22.4
+                                        FF             197.4    320.3     122.9     165.0    174.6    9.6
+APB (``apb_``)            ``apb_pclk``  SS      20     321.7    5,389.0   5,067.3   52.6     94.3     41.8
+                                        TT             309.4    5,418.3   5,108.9   46.8     69.9     23.1
+                                        FF             304.1    5,435.0   5,130.9   43.9     56.0     12.1
+scan, chains 0 to 14      ``link_clk``  SS      15     -101.8   5,165.0   5,266.8   283.9    291.1    7.2
+                                        TT             -73.5    5,251.9   5,325.4   203.9    217.6    13.6
+                                        FF             -53.8    5,299.3   5,353.1   164.7    174.6    9.9
+scan, chain 15            ``apb_pclk``  SS      1      313.5    5,389.0   5,075.5   46.1     94.3     48.3
+                                        TT             304.3    5,418.3   5,114.0   42.3     69.9     27.6
+                                        FF             300.9    5,435.0   5,134.1   38.9     56.0     17.1
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 
-``fab_ready`` has the least setup margin, 16.2 ps at SS, because it also
-drives the skid control of the egress registers. The hold requirement of the
-link-clock scan inputs exceeds their budget at every corner, so the test
-controller must keep ``scan_in[14:0]`` stable for at least 316 ps after each
-rising edge of ``link_clk`` at the pin (Section 8). The APB inputs
+``fab_ready`` misses its budget by 42.3 ps at SS, because it also drives
+the skid control of the egress registers through one net of 87 loads; this
+is a miss of the block, listed as open, and the chip must not count on the
+420 ps budget of ``fab_ready`` at SS until it is closed. The link-clock scan
+inputs need 283.9 ps of hold at SS, within their budget of 291.1 ps, so the
+test controller must keep ``scan_in[14:0]`` stable for at least 284 ps after
+each rising edge of ``link_clk`` at the pin (Section 8). The APB inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:7]`` reach no register and have no
 requirement.
 
-The outputs of run 019 are listed below. "Allowed" is the longest clock to
+The outputs of run 022 are listed below. "Allowed" is the longest clock to
 output that the budget allows, and "needed" the shortest that it needs for
 the receiver's hold.
 
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 Interface                 Clock         Corner  Ports  Max      Allowed   Slack     Min      Needed   Slack
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
-link layer (``rx_``)      ``link_clk``  SS      4      602.6    877.8     275.1     420.5    311.4    109.1
-                                        TT             434.1    792.4     358.2     311.0    235.5    75.5
-                                        FF             337.8    742.8     405.1     247.8    193.1    54.8
-allocation (``alloc_``)   ``link_clk``  SS      1      534.8    787.8     253.0     467.0    311.4    155.6
-                                        TT             395.0    702.4     307.4     345.1    235.5    109.6
-                                        FF             315.0    652.8     337.8     275.1    193.1    82.1
-fabric (``fab_``)         ``link_clk``  SS      380    587.2    837.8     250.5     396.8    311.4    85.5
-                                        TT             425.4    752.4     326.9     294.3    235.5    58.8
-                                        FF             331.4    702.8     371.5     235.3    193.1    42.2
-APB (``apb_``)            ``apb_pclk``  SS      35     256.6    5,311.4   5,054.9   198.0    103.0    95.0
-                                        TT             181.2    5,282.1   5,100.9   142.2    78.3     64.0
-                                        FF             138.6    5,265.3   5,126.7   109.3    64.2     45.0
-scan, chains 0 to 14      ``link_clk``  SS      15     683.5    5,816.8   5,133.2   427.1    311.4    115.7
-                                        TT             510.6    5,731.4   5,220.8   316.4    235.5    80.9
-                                        FF             411.4    5,681.8   5,270.5   253.2    193.1    60.1
-scan, chain 15            ``apb_pclk``  SS      1      258.9    5,311.4   5,052.5   222.9    103.0    119.9
-                                        TT             183.7    5,282.1   5,098.5   159.0    78.3     80.8
-                                        FF             140.5    5,265.3   5,124.8   122.1    64.2     57.8
+link layer (``rx_``)      ``link_clk``  SS      4      555.6    866.0     310.4     399.5    299.1    100.4
+                                        TT             401.3    779.1     377.8     293.5    225.6    68.0
+                                        FF             317.1    731.7     414.6     232.4    182.6    49.8
+allocation (``alloc_``)   ``link_clk``  SS      1      514.7    776.0     261.3     447.1    299.1    148.0
+                                        TT             376.6    689.1     312.5     328.0    225.6    102.4
+                                        FF             298.5    641.7     343.3     260.1    182.6    77.5
+fabric (``fab_``)         ``link_clk``  SS      380    552.0    826.0     274.0     383.8    299.1    84.7
+                                        TT             396.6    739.1     342.4     283.5    225.6    57.9
+                                        FF             310.8    691.7     380.9     225.4    182.6    42.8
+APB (``apb_``)            ``apb_pclk``  SS      35     264.5    5,311.0   5,046.5   193.8    102.3    91.5
+                                        TT             186.9    5,281.7   5,094.8   139.4    77.9     61.5
+                                        FF             141.9    5,265.0   5,123.1   107.6    64.0     43.6
+scan, chains 0 to 14      ``link_clk``  SS      15     633.7    5,805.0   5,171.2   422.5    299.1    123.4
+                                        TT             467.1    5,718.1   5,250.9   310.8    225.6    85.3
+                                        FF             371.9    5,670.7   5,298.8   247.5    182.6    64.9
+scan, chain 15            ``apb_pclk``  SS      1      261.5    5,311.0   5,049.5   225.4    102.3    123.1
+                                        TT             185.5    5,281.7   5,096.2   160.8    77.9     82.9
+                                        FF             141.9    5,265.0   5,123.1   123.2    64.0     59.2
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 
 ``fab_header[127:120]`` are tied to zero and have no clock to output.
@@ -206,7 +209,7 @@ Each domain can be reset alone, and the other goes on running. What the
 ports show is specified in the Rusel-LPD Interface Specification, Section 5
 (Resets). Both resets are asserted asynchronously and released through a
 two-flop synchronizer of their own clock (Rusel-LPD Block Specification,
-Section 7.2, Resets). The testbench of run 019 reset
+Section 7.2, Resets). The testbench of run 022 reset
 each domain alone in mid-traffic, with APB resets down to 2 APB cycles and
 link resets of 2 to 92 cycles inside APB resets, and made an access in the
 first cycle after each.
@@ -234,7 +237,7 @@ Link layer                             holds 16 header and 512 line credits from
                                        rise of ``rx_active``, and may send in that cycle
 =====================================  =================================================
 
-In run 019's testbench ``rx_active`` rose 131 cycles after every link reset
+In run 022's testbench ``rx_active`` rose 131 cycles after every link reset
 in mid-traffic. At start-up, with ``apb_presetn`` released 3 APB cycles and
 ``link_rst_n`` 24 link cycles after time zero, it rose after 148 cycles,
 because the fetch waited for the APB domain. After link resets that ended
@@ -258,7 +261,7 @@ after it, do not set ``ERR_STATUS``.
 
 The block's supply pins are its M9 straps, 1.5 um wide at a 5 um pitch,
 vertical, with M8 straps of the same size across them (Rusel-LPD Flow
-Description, Section 4, Power grid). The static drop of run 019 was analyzed
+Description, Section 4, Power grid). The static drop of run 022 was analyzed
 at TT (0.7 V) with the activity of the testbench's sustained workload, from
 24 supply points for each rail, each a 2 um square on M9. The points lie on a
 40 um grid of four rows and six columns where an M9 and an M8 strap of their
@@ -276,37 +279,37 @@ more densely. The points at (206.5, 131.77) on VDD and (224.0, 129.27) on
 VSS lie over the keep-out of Section 9, where the M9 straps carry no pin
 shape.
 
-The drop of run 019 on each rail is listed below. The limit is the
+The drop of run 022 on each rail is listed below. The limit is the
 specification's 2.5% for the block alone, and the chip's own drop adds to it.
 
 ======  ============  ======  ==========================================
 Rail    Worst drop    Share   Where
 ======  ============  ======  ==========================================
-VDD     12.4 mV       1.77%   tag SRAM of bank 12, at (64.6, 121.9) um
-VSS     13.4 mV       1.92%   tag SRAM of bank 8, at (7.2, 121.5) um
+VDD     12.8 mV       1.83%   tag SRAM of bank 12, at (64.6, 120.8) um
+VSS     13.5 mV       1.93%   tag SRAM of bank 8, at (7.2, 120.4) um
 ======  ============  ======  ==========================================
 
 Sign-off adds the specification's macro power of 1.5 mW for each
 ``fakeregfile_128x64`` and 2.5 mW for each ``fakeram_256x128`` to the
 macros' own Liberty power, where the specification assumes those figures to
 be the macros' whole power. The power and drop of sign-off are therefore
-pessimistic against the specification. The power of run 019 is split below
+pessimistic against the specification. The power of run 022 is split below
 both ways.
 
 ================================  =======================  ==========================
 Part                              Sign-off (mW)            Specification's macro
                                                            power (mW)
 ================================  =======================  ==========================
-Standard cells                    21.6                     21.6
+Standard cells                    22.1                     22.1
 18 ``fakeregfile_128x64``         105.2 Liberty + 27.0     27.0
 4 ``fakeram_256x128``             12.1 Liberty + 10.0      10.0
-Block                             175.9                    58.6
+Block                             176.4                    59.1
 ================================  =======================  ==========================
 
 No drop analysis was run with the specification's macro power. Every current
 is then at most the one of sign-off, and the grid is linear, so the drop of
 sign-off bounds it on both rails. Scaled by total power, it would be about
-4.1 mV (0.59%) on VDD and 4.5 mV (0.64%) on VSS. This is an estimate, and
+4.3 mV (0.61%) on VDD and 4.5 mV (0.65%) on VSS. This is an estimate, and
 the share of the worst points, which lie at tag SRAMs, may differ.
 
 8. Scan
@@ -316,7 +319,7 @@ The block has 16 full-scan chains, stitched by placement and split by clock
 domain, so no chain crosses domains and none needs a lockup latch (Rusel-LPD
 Flow Description, Section 5, Scan). Every flop is in a chain except the four
 reset synchronizer flops (``u_link_reset_sync`` and ``u_apb_reset_sync``,
-both stages). The chains of run 019 are listed below.
+both stages). The chains of run 022 are listed below.
 
 =========  ============  ======================================  =====  ==========
 Chains     Clock         Ports                                   Flops  Output
@@ -349,9 +352,9 @@ Port                               ``func``                      ``shift``
 
 In ``shift`` every port has a budget of 4.5 ns. Section 5 gives the figures
 at the pin. Over the three corners ``scan_in[14:0]`` must be stable from
-20 ps until 316 ps after each rising edge of ``link_clk``, so it should
-change near the falling edge. ``scan_out[14:0]`` is valid from 684 ps
-after a rising edge at SS until 253 ps after the next one at FF.
+54 ps until 284 ps after each rising edge of ``link_clk``, so it
+should change near the falling edge. ``scan_out[14:0]`` is valid from 634 ps
+after a rising edge at SS until 248 ps after the next one at FF.
 
 ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so
 their own paths are not timed, and the controller changes them only while
@@ -364,9 +367,8 @@ neither mode, so the resets change only while the clocks are stopped.
 ===========
 
 The chip's process and voltage monitor sits in a square at the north-east
-corner of the block, one fifth of the east edge on a side, at x 199.692 to
-228.204 um and y 113.94 to 142.56 um on run 019's outline and x 198.234 to
-226.53 um and y 113.13 to 141.48 um on the present one (Rusel-LPD Block
+corner of the block, one fifth of the east edge on a side, at x 198.234 to
+226.53 um and y 113.13 to 141.48 um (Rusel-LPD Block
 Specification, Section 8, Floorplan). The square holds no cell, row, macro or pin of the
 block and no M1 to M6 shape, neither signal wire nor grid. The block's M7
 straps and its M8 and M9 mesh cross it, and its M9 supply pins stop at its
@@ -393,7 +395,7 @@ Internal setup and hold at SS and FF           every path through an SRAM arc, t
                                                read-modify-write loop among them
 Insertion delay at the SRAM clock pins         the pins' input capacitance only; the delay is
 (Section 4)                                    that of the standard-cell buffers
-Power and static drop (Section 7)              117.3 mW of SRAM Liberty power in run 019, two
+Power and static drop (Section 7)              117.3 mW of SRAM Liberty power in run 022, two
                                                thirds of the sign-off total
 =============================================  =====================================================
 
@@ -430,24 +432,24 @@ them is an estimate.
 11.1 Abstract, netlists and pins
 --------------------------------
 
-On run 019's database the abstract is a ``BLOCK`` of 228.204 by 142.56 um, the outline before the present one (226.53 by 141.48 um). Signal pins are
+On run 022's database the abstract is a ``BLOCK`` of 226.53 by 141.48 um. Signal pins are
 0.2 um long at the die edge, on M4 along the west and east edges and on M5
 along the north and south edges, in the order of section 3.4 of the Rusel-LPD
 Flow Description. The supply pins are the M9 straps, 1.5 um wide at a 5 um
-pitch with 45 straps for each rail. The obstructions are listed below.
+pitch with 44 straps for VDD and 45 for VSS. The obstructions are listed below.
 
 =========  ==================================================================
 Layers     Obstruction
 =========  ==================================================================
 M1 to M8   the whole block, pins included, as OpenROAD writes an abstract
-M1 to M6   the keep-out (x 199.692 to 228.204, y 113.94 to 142.56 um there) once
+M1 to M6   the keep-out (x 198.234 to 226.53, y 113.13 to 141.48 um) once
            more, by name, since it is reserved for the chip's process and
            voltage monitor
 M9         only the parts of the supply straps inside the keep-out, which
            carry no pin, so that the chip can land on every pin
 =========  ==================================================================
 
-The final netlist leaves out every cell without a signal pin. On run 019's
+The final netlist leaves out every cell without a signal pin. On run 022's
 database it equals the flow's ``6_final.v``. The LVS netlist keeps the taps,
 decaps and fillers, since they stand in the layout. In the pin file, order
 counts from 1 at the south end of the west and east edges and at the west
@@ -466,24 +468,25 @@ uncertainty, and the chip must add the block's share of OCV itself. Their
 clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which give the insertion delay that the chip's tree must allow for.
 
-The table below gives three port arcs of the views of run 019, rise and fall
-in ps, with the same arcs timed on the final database with the 5% OCV
-derates of the constraints for comparison. Clock-to-output is read at the
-specification's load of 5 fF.
+The table below gives three port arcs of the views of run 022, rise and fall
+in ps, as ``make check-views`` read them: at each corner the ``rx_`` input
+with the largest setup arc, the ``alloc_`` input with the largest hold arc,
+and ``fab_valid``, whose clock-to-output is read at the specification's load
+of 5 fF. Each equals the block's own timing without OCV to 0.01 ps. The
+same arcs with the 5% OCV derates of the constraints were not timed on run
+022.
 
 =====================================  =================  =================  =================
 Arc                                    SS                 TT                 FF
 =====================================  =================  =================  =================
-``rx_data[117]`` setup, view           -136.1 / -128.2    -119.9 / -119.6    -109.1 / -110.1
-same, with OCV                         -115.7 / -107.1    -104.5 / -104.0    -96.7 / -97.5
-``alloc_bytes[5]`` hold, view          187.7 / 185.5      159.1 / 163.0      141.5 / 148.8
-same, with OCV                         208.1 / 206.6      174.7 / 178.8      154.2 / 161.6
-``fab_valid`` clock-to-output, view    456.7 / 458.1      337.6 / 337.8      268.2 / 268.6
-same, with OCV                         479.8 / 481.3      354.7 / 355.0      281.9 / 282.3
+``rx_`` setup (``rx_data[114]`` at     -126.6 / -113.7    -111.8 / -109.5    -100.6 / -101.4
+SS and TT, ``rx_data[62]`` at FF)
+``alloc_bytes[2]`` hold                178.6 / 177.0      149.5 / 152.4      131.6 / 138.7
+``fab_valid`` clock-to-output          433.1 / 430.3      319.8 / 319.2      254.1 / 254.5
 =====================================  =================  =================  =================
 
 ASAP7 has one set of extraction rules, so the SS, TT and FF files are one
-extraction of the final database under three names. On run 019 it equals the
+extraction of the final database under three names. On run 022 it equals the
 sign-off extraction of that run, line for line apart from the date.
 
 11.3 Constraints
@@ -499,15 +502,16 @@ stand-alone files that mean is represented by a reference pin, the register
 clock pin nearest the mean at all three corners at once. Sign-off picks the
 nearest pin at each corner alone, so a port's figures can differ from
 sign-off's by about the offset in the table below, at most 0.5 ps. The table
-gives the reference pins of ``func`` on run 019's database, with their
+gives the reference pins of ``func`` on run 022's database, with their
 arrivals and the mean in ps.
 
-============  =========================================  ===============  ===============  ===============
-Clock         Reference pin                              SS               TT               FF
-============  =========================================  ===============  ===============  ===============
-``link_clk``  ``u_regs.pkt_pass[5]$_SDFF_PN0_/CLK``      324.6 (325.1)    244.4 (244.4)    198.0 (198.5)
-``apb_pclk``  ``u_regs.err_mask[4]$_SDFFE_PN0P_/CLK``    103.2 (103.2)    76.1 (76.2)      60.7 (60.8)
-============  =========================================  ===============  ===============  ===============
+============  ============================================  ===============  ===============  ===============
+Clock         Reference pin                                 SS               TT               FF
+============  ============================================  ===============  ===============  ===============
+``link_clk``  ``u_header_check.head[0][168]$_DFF_P_/CLK``     312.8 (313.0)    232.7 (232.8)    187.9 (187.7)
+``apb_pclk``  ``u_regs.u_snapshot.u_destination_sync.``      102.8 (102.7)    75.8 (75.8)      60.4 (60.5)
+              ``first_stage[1]$_DFF_P_/CLK``
+============  ============================================  ===============  ===============  ===============
 
 Each file names its own pins and arrivals in its header. Clocks are
 propagated and the analysis is on-chip variation, as at sign-off.
@@ -538,7 +542,7 @@ SDC                    SDC commands only, a reason above every exception, read b
                        written out by the timer, reference pins compared by count
 =====================  ======================================================================
 
-On run 019's database every check passed, and the port arcs agreed to
+On run 022's database every check passed, and the port arcs agreed to
 0.01 ps. Each check was seen to fail on a damaged copy of the views, as the
 table below shows.
 
@@ -559,6 +563,6 @@ reason of the ``scan_out`` false path taken out         ``sdc/func/reasons``
 reference pin renamed to one not in the design          read error (STA-0130) and an unmatched pin
 ======================================================  ===================================================
 
-On run 019's database ``make views`` took 7.1 minutes and ``make check-views``
-2.9 minutes, with 4 threads. The GDS is copied from the flow, and neither it
+On run 022's database ``make views`` took 9.6 minutes and ``make check-views``
+4.0 minutes, with 4 threads, beside the sign-off run. The GDS is copied from the flow, and neither it
 nor the netlists are checked by ``make check-views``.
