@@ -168,7 +168,28 @@ sign-off's port skew over its 1,431 port registers is 16.7 ps. Which
 register gives the 47.4 ps was not looked up. After the tree the same
 report read 15.9 ps.
 
-4. What Remains
+4. Release Bars and Views
+=========================
+
+At the same clone, after ``make signoff``, ``signoff run
+signoff/rusel_lpd.toml --release -j 6 --out build/signoff/release`` (02:15
+to 02:40) judged the same layout with no item admitted as open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rusel_lpd (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failures are the setup, hold and slew items of section 2, with the same
+figures. ``make views`` (9.6 min) and ``make check-views`` (4.0 min) ran on
+the final database beside the sign-off run, and every view check passed; the
+Liberty arcs equal the block's own timing to 0.01 ps at SS, TT and FF, for
+example ``fab_valid`` clock-to-output 433.1 / 319.8 / 254.1 ps (rise). The
+view SPEF equals sign-off's extraction line for line apart from its header.
+``make integration-report`` ran on the same database; the integration notes
+carry its figures. This is no release: the run is not SIGNOFF PASS, and its
+clone was advanced from 547746c to d32261a during the run.
+
+5. What Remains
 ===============
 
 - The egress net: route a run with the fanout limit of run 023, and judge

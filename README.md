@@ -58,6 +58,26 @@ Each figure names the run that made it (records in `runs/`).
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
+## Release
+
+**Release 1.0 is not made, and nothing here is signed off.** A release is
+one commit at which one `make signoff` from a clean clone, then `signoff run
+signoff/rusel_lpd.toml --release` and `make views` are run. The latest
+candidate is run 022 (d32261a; its clone began at 547746c and was advanced
+before any stage that d32261a changes). Its `make signoff` gave SIGNOFF
+OPEN (26 passed, every miss on a pending row), and `--release`, which admits
+no open item, gave SIGNOFF FAIL (27 passed; failed: slack, electrical).
+`make views` and `make check-views` built and passed the hand-off views from
+its final database, and the integration notes carry its figures. The open
+items, each in `signoff/pending`:
+
+| Item | Figure (run 022) | Cause |
+|---|---|---|
+| Setup at SS | -42.3 ps, 39 endpoints | `fab_ready` into the egress registers through one enable net of 87 loads over 38.8 um (`net12801`); a fanout limit in the flow's repair (run 023) removes such nets and is not yet routed |
+| Slew at FF | 27 pins, worst 334.8 ps | loads of the same net |
+| Hold at FF and TT | -19.7 ps (8 endpoints), -11.5 ps (3) | scan paths into `u_tag_xbar.stage_header` SI, where the ECO split the launch clock leaf and the capture leaf has a 69 ps buffer and wire |
+| Tree stage margin | 72 ps not confirmed (104.1 ps needed) | the same egress paths, which no stage before routing sees |
+
 ## Documents
 
 - `doc/spec.rst`: the block specification (pipeline, units, memories, tag tracker, crossings, clocks and resets)
