@@ -15,3 +15,11 @@ unset_case_analysis [get_ports scan_mode]
 # which sign-off times; hold stays, so the first stage of each chain is
 # repaired.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Fanout limit for the flow's repair, which otherwise leaves nets such as the
+# egress skid's fab_ready fanout at 87 loads over 38.8 um (run 022: setup
+# -42.3 ps and 27 slew violations at sign-off, all on that net). With the
+# limit, no net keeps more than 48 loads at placement and the global route
+# still has no overflow (run 023). Not a specification limit: the sign-off
+# constraints do not carry it.
+set_max_fanout 32 [current_design]
