@@ -790,6 +790,21 @@ and in run 011 a group of five flops 25 um from its buffer, reached around a
 payload SRAM, read 62.7 ps at TT against sign-off's 60 ps, where no buffer
 size brought it under 55 ps.
 
+The split edits the database directly, so the timer is not told that the
+three nets it changes need new parasitics: the leaf net kept the extracted
+wires of its branch to the moved sinks, the net above it had no node for the
+new buffer's input, and the new net had no wire. In run 022 the ECO split
+five leaf nets. One of them launches the scan shift into
+``u_tag_xbar.stage_header``. The ECO timed the sinks that stayed on it at
+200.7 ps at FF, as before the split, and saw no hold violation there.
+Routed, they launch at 169.1 ps, and sign-off found hold -19.7 ps at FF on
+8 endpoints. Each of the three nets is now estimated from placement
+(``est::estimate_parasitic_net``, FLW-0989) right after its split.
+The ECO was repeated on a copy of run 022's routed database, timing only,
+without its route. With the fix it times that launch at 167.5 ps and the
+path at -22.5 ps at the fast corner, which the hold repair then sees. The
+route and sign-off of that change are in the first full run that has it.
+
 The session logs the worst slack (FLW-0961) and the number of slew and
 capacitance violators (FLW-0979) after each step. The violators are counted
 from ``report_check_types``, because ``sta::max_slew_violation_count``

@@ -70,6 +70,21 @@ dict for {name slew} $over {
     set split [split_leaf_net $block $net $far $center lpd_clock_split]
     utl::info FLW 976 [format "%s: %d sinks moved to %s, %.1f um from %s (sinks %.1f ps)" \
         $name [llength $far] [$split getName] $span [$buffer getName] $slew]
+
+    # The split edits the database directly, which leaves the nets that it
+    # changes with the SPEF of their routed wires: the leaf net keeps the
+    # branch to the moved sinks, the net above it lacks the new buffer's
+    # input, and the new net has no wires at all. Hold repair then timed the
+    # sinks that stay as late as before the split (run 022: a launch clock at
+    # 200.7 ps in the ECO and 169.1 ps at sign-off, and hold -19.7 ps at FF on
+    # its paths). All three are routed again after the ECO, so they are
+    # estimated from placement instead, like the nets that the repair changes.
+    foreach pin [list [$buffer getName]/A [$buffer getName]/Y [$split getName]/Y] {
+        set sta_net [get_nets -of_objects [get_pins $pin]]
+        est::estimate_parasitic_net $sta_net
+        utl::info FLW 989 "[get_full_name $sta_net]: parasitics estimated from placement"
+        report_net -corner slow -digits 2 [get_full_name $sta_net]
+    }
     incr split_count
 }
 utl::info FLW 977 "$split_count leaf clock nets split, $sized_count clock buffers sized up"
