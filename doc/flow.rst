@@ -772,7 +772,18 @@ stages before routing take for estimates, because the nets that it
 buffers are timed from Steiner trees until they are routed. Note that the
 estimates can fall well short of the routed result on long trees with many
 loads: in run 014, five such nets were estimated at 170 to 231 ps at TT after
-global routing and extracted at 332 to 353 ps.
+global routing and extracted at 332 to 353 ps. Run 022 showed the same on
+the egress enable net behind ``fab_ready``. Before the ECO it had 96 loads
+on one BUFx24, and the ECO's slew repair gave 87 of them a second BUFx24
+(``wire12802``). Its timing, repeated up to the setup step on a copy of the
+routed database, put the estimated net at 84.8 fF and the NAND2 after it at
+84.6 ps at the slow corner, so the path read +25.5 ps. Routed and
+extracted, the net was 85.1 fF, so the capacitance was right, but that NAND2
+took 156.1 ps. Sign-off found -42.3 ps, so the missing delay was in the
+wire's resistance. The estimate takes the resistance of M5, while such a net
+routes mostly on the lower layers. The flow's constraints
+now hold fanout to 32 (``flow/flow_sdc.tcl``), so placement's repair leaves
+no net of that size (run 023: none over 48 loads, against 175 in run 022).
 
 ``repair_design`` runs with the estimate source set to placement. With the
 source that ``repair_timing`` sets on a routed block, it builds every net
