@@ -1,0 +1,135 @@
+.. ============================================================================
+.. 024_fanout_limit.rst : full run with the fanout limit and the ECO's split fix
+.. ============================================================================
+
+=====================================================
+Run 024: Full Run with the Fanout Limit
+=====================================================
+
+Run 024 was ``make signoff NUM_CORES=8`` on a clean clone of 8d48725,
+started at 03:18. 8d48725 adds the fanout limit of run 023 to the flow's
+constraints (``set_max_fanout 32`` in ``flow/flow_sdc.tcl``). At 03:57, in
+global routing, the clone was fast-forwarded to f727fe8. f727fe8 changes
+only ``flow/eco_clock_slew.tcl`` and the flow document, and no stage before
+the ECO reads either. The stages that had run are therefore those that a
+clean clone of f727fe8 gives: placement, the tree and the global route
+repeat run 023 to the unit (524,215 um, 411 hold buffers).
+
+f727fe8 has the ECO estimate from placement each net that a leaf clock split
+changes (section 10.1 of the Rusel-LPD Flow Description). This answers run
+022's hold miss, where the ECO timed the sinks that stayed on a split leaf
+with the SPEF of the leaf before the split.
+
+The placement and the detailed route are clean, and the fanout limit does
+what run 023 promised. The routed block, timed on the flow's extraction
+before the ECO, misses setup by 3.2 ps and has no slew violator; run 022
+had -17.7 ps and 46 violators. The ECO's route stopped once on DRT-1231,
+in its third iteration. Its retry (attempt 2) was still routing when this
+record was written, so this run has no sign-off verdict here.
+
+.. image:: 024_fanout_limit.png
+
+The picture shows the routed block before the ECO (``5_2_route.odb``).
+
+1. Flow
+=======
+
+=================  ========================================================================
+Stage              Result
+=================  ========================================================================
+Placement          52.08%, worst setup -2.2 ps in the flow's placement report (ideal
+                   clocks, with the margins); the global placement's repair inserted
+                   3,023 buffers in 603 nets (192 fanout violations); 12 min
+Clock tree         1,135 clock delay buffers; mean flop clock arrival 342.6 ps over
+                   7,699 flops; 40 SRAM clock pins at 336.7 to 350.9 ps; 735 hold
+                   buffers; 14 min
+Global route       0 overflow, 524,215 um, setup +20.6 ps, 411 hold buffers, 54%
+                   (17,232 um2), 19.5 min
+Detailed route     0 violations, 14,898 after the first pass; 436,155 um, 490,502 vias;
+                   1 h 42 min, peak 22.2 GB (run 022: 1 h 51 min)
+ECO repair         -3.2 / -4.0 ps extracted to +10.0 / +10.0 ps in its own timing;
+                   0 slew violators before and after; 16 buffers in 20 nets,
+                   17 cells sized up for setup, 2 leaf clock nets split, 747 hold
+                   buffers; 765 new, 14 resized, 7 moved cells, 1,558 nets changed,
+                   44,961 signal nets kept their wires
+ECO route          285 kept nets on long pins lost their wires first. Attempt 1:
+                   5,466 violations after the first iteration and 819 after the
+                   second; then DRT-1231 in the third. Attempt 2 was routing at the
+                   time of this record.
+=================  ========================================================================
+
+The tool's lines of the ECO (``5_4_eco.log``) and of its route:
+
+.. code-block:: text
+
+   [INFO FLW-0961] routed, worst of both corners:
+   worst slack max -3.2
+   worst slack min -4.0
+   [INFO FLW-0979] routed: 0 slew and 0 capacitance violations
+   [INFO FLW-0976] clknet_leaf_179_link_clk_regs: 1 sinks moved to lpd_clock_split_0, 49.8 um from clkbuf_leaf_179_link_clk_regs (sinks 124.4 ps)
+   [INFO FLW-0989] lpd_clock_delay_1036_net: parasitics estimated from placement
+   [INFO FLW-0989] clknet_leaf_179_link_clk_regs: parasitics estimated from placement
+   [INFO FLW-0989] lpd_clock_split_0_net: parasitics estimated from placement
+   [INFO FLW-0976] clknet_2_3__leaf_u_tag_xbar.bank\[13\].u_bank.stage_clk: 8 sinks moved to lpd_clock_split_1, 22.4 um from clkbuf_2_3__f_u_tag_xbar.bank\[13\].u_bank.stage_clk (sinks 73.6 ps)
+   [INFO RSZ-0032] Inserted 747 hold buffers.
+   [INFO FLW-0961] repaired before legalizing, worst of both corners:
+   worst slack max 10.0
+   worst slack min 10.0
+   [INFO FLW-0962] 765 new, 14 resized and 7 moved cells; 1558 nets changed, 793 of them still had wires
+   [INFO FLW-0967] 44961 signal nets keep wires after global routing
+   [INFO FLW-0988] 285 kept nets on pins longer than 0.5 um lose their wires before the route
+   [INFO DRT-0199]   Number of violations = 5466.
+   [INFO DRT-0199]   Number of violations = 819.
+   [ERROR DRT-1231] Pin u_header_queue.g_head\[1\].entry\[120\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0973] attempt 1: wires of clknet_4_14__leaf_u_header_queue.g_head\[1\].entry_clk removed (pin u_header_queue.g_head\[1\].entry\[120\]$_DFF_P_/SI without access point)
+
+2. The Fanout Limit
+===================
+
+Before the ECO, on the flow's extraction at the slow corner, the routed
+block misses setup by 3.2 ps (run 022: -17.7 ps) and hold by 4.0 ps (run
+022: -1.2 ps), and no pin exceeds its slew limit (run 022: 46). Run 022's worst
+path and every one of its slew misses were on one 87-load net.
+The ECO's slew repair found no pin over its limit. It buffered 20 nets
+that met the limits but not the repair's 15% slew margin. The price is 1.8% more global-route wire
+than run 022 (524,215 against 515,077 um) and 1.5% more routed wire (436,155
+against 429,876 um). Placement's worst slack fell from +1.9 to -2.2 ps, within
+the repair's margins.
+
+3. The ECO's Clock Split
+========================
+
+The ECO split two leaf clock nets. FLW-0989 shows that the nets each split
+changed were estimated from placement, three per split. The fix was repeated on a copy of run 022's routed database. Take the
+worst scan path into ``u_tag_xbar.stage_header``. Without the fix, the
+ECO's timing after the split saw no hold violation worse than -12.0 ps
+anywhere. With it, that path read -22.5 ps at the fast corner, and sign-off
+had found -19.7 ps on it (section 10.1 of the Rusel-LPD Flow Description). No sign-off of run 024
+was available here to show the hold result on a routed layout.
+
+One leaf, ``clknet_leaf_179_link_clk_regs``, read 124.4 ps of sink slew at
+the slow corner, with one sink 49.8 um from its buffer. Why the tree left a
+sink that far from its leaf buffer was not traced.
+
+4. The Route's Stop
+===================
+
+The route stopped in its third iteration on the SI pin of
+``u_header_queue.g_head[1].entry[120]``. SI is a short M2 pin (0.123 um), not
+one of the long pins that lose their wires before the route. The flop did not
+move in the ECO, and its four signal nets and its clock net kept their
+wires. No new cell lies within 3 um and two rows of it, read from the ECO's
+written database (``5_4_eco_grt.odb``). Its SE net loses its wires
+before the route under the long-pin rule. As in run 019, the cause was not
+found. The retry removed the wires of every net on that cell and started a
+second attempt, which begins from the first iteration again. A stop costs
+the time of a whole route (about 70 min).
+
+5. What Remains
+===============
+
+- The sign-off of this run: attempt 2 of the ECO's route, then ``make
+  final``, sign-off and the own checks, which follow in the same ``make
+  signoff``.
+- The ECO route's stops on pins that the ECO did not touch (runs 019 and
+  024). The retry answers them at the cost of a whole route each.

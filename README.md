@@ -24,6 +24,16 @@ own check passes but the tree stage's margin. Every miss stands in
 `signoff/pending` with its figure and cause. Release 1.0 is not made: no
 run has passed sign-off.
 
+Run 024 (`make signoff` on a clean clone of 8d48725, advanced to f727fe8
+before the ECO) routes the block with a fanout limit of 32 in the flow's
+repair. Before its ECO, the routed block misses setup by 3.2 ps and has no
+slew violator on the flow's extraction; run 022 had -17.7 ps and 46
+violators. Its ECO estimates the nets of each clock split from placement,
+which is the fix for run 022's hold miss. The ECO's route stopped once on
+DRT-1231 and was routing its second attempt when the run's record was
+written, so run 024 has no sign-off verdict in this repository yet
+(`runs/024_fanout_limit.rst`).
+
 **RTL freeze:** the RTL is frozen as of commit 0ff8e40 (`rtl/` last changed at 090422f).
 A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -73,9 +83,9 @@ items, each in `signoff/pending`:
 
 | Item | Figure (run 022) | Cause |
 |---|---|---|
-| Setup at SS | -42.3 ps, 39 endpoints | `fab_ready` into the egress registers through one enable net of 87 loads over 38.8 um (`net12801`); a fanout limit in the flow's repair (run 023) removes such nets and is not yet routed |
+| Setup at SS | -42.3 ps, 39 endpoints | `fab_ready` into the egress registers through one enable net of 87 loads over 38.8 um (`net12801`); the ECO estimated that net with M5 resistance (84.6 ps for the NAND2 behind it, 156.1 ps routed); the fanout limit of 8d48725 leaves no such net (run 024 before its ECO: -3.2 ps, flow's extraction), not yet signed off |
 | Slew at FF | 27 pins, worst 334.8 ps | loads of the same net |
-| Hold at FF and TT | -19.7 ps (8 endpoints), -11.5 ps (3) | scan paths into `u_tag_xbar.stage_header` SI, where the ECO split the launch clock leaf and the capture leaf has a 69 ps buffer and wire |
+| Hold at FF and TT | -19.7 ps (8 endpoints), -11.5 ps (3) | scan paths into `u_tag_xbar.stage_header` SI: the ECO split their launch clock leaf and timed the sinks that stayed on it with the leaf's SPEF from before the split (200.7 ps against 169.1 ps routed); f727fe8 estimates every net that a split changes, not yet signed off (run 024) |
 | Tree stage margin | 72 ps not confirmed (104.1 ps needed) | the same egress paths, which no stage before routing sees |
 
 ## Documents
