@@ -859,6 +859,17 @@ routed the flop's five nets from their guides and passed the point of the
 first failure. It was stopped at 40% of its first iteration to free memory
 for run 020.
 
+The router returns without an error when its last iteration still has
+violations. Run 024's second attempt ended at 615, the same count from its
+seventh iteration to its thirtieth, and the stage wrote that layout. The
+stage now reads the count of the last iteration from the attempt's
+messages. It stops with FLW-0991 if any violation is left, and with
+FLW-0990 if it finds no count. The read was tried on the attempt logs of
+runs 024 (615, fails) and 022 (0, passes) and on an empty log (no count,
+fails). It has not yet run inside a route session. Where the stage stops,
+``make eco`` marks the ECO as failed, and the run goes on with the routed
+database without it.
+
 In run 020 the first attempt stopped on the same pin after 16 min. The
 second routed past it, ended its first two passes at 2,965 and 1,242
 violations, and stopped in its third on the SE pin of another scan flop on a

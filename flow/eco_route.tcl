@@ -122,7 +122,23 @@ for {set attempt 1} {1} {incr attempt} {
         utl::error FLW 974 "DRT-1231 on attempt $attempt, but the nets of [join $pins { }] had no wires left to remove"
     }
 }
-utl::info FLW 975 "detailed route done on attempt $attempt of $attempts"
+# The router returns without error when its last iteration still has
+# violations: run 024's second attempt ended at 615, unchanged from its
+# seventh iteration to its thirtieth, and the stage wrote that layout. The
+# count of the last iteration is read from the attempt's messages, and any
+# violation left, or no count found, stops the stage.
+set fh [open $capture]
+set text [read $fh]
+close $fh
+set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $text]
+if {[llength $counts] == 0} {
+    utl::error FLW 990 "no violation count in the router's messages of attempt $attempt"
+}
+set left [lindex $counts end]
+if {$left > 0} {
+    utl::error FLW 991 "detailed route ended attempt $attempt with $left violations"
+}
+utl::info FLW 975 "detailed route done on attempt $attempt of $attempts, 0 violations"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
     utl::error FLW 963 "nets are left unrouted after the ECO"

@@ -24,8 +24,10 @@ The placement and the detailed route are clean, and the fanout limit does
 what run 023 promised. The routed block, timed on the flow's extraction
 before the ECO, misses setup by 3.2 ps and has no slew violator; run 022
 had -17.7 ps and 46 violators. The ECO's route stopped once on DRT-1231,
-in its third iteration. Its retry (attempt 2) was still routing when this
-record was written, so this run has no sign-off verdict here.
+in its third iteration. Its retry (attempt 2) ran all 30 iterations and
+ended with 615 violations, which had stood unchanged from the seventh
+iteration on. The stage still wrote its database, and the run went on
+to ``make final`` and sign-off with that layout.
 
 .. image:: 024_fanout_limit.png
 
@@ -54,8 +56,9 @@ ECO repair         -3.2 / -4.0 ps extracted to +10.0 / +10.0 ps in its own timin
                    44,961 signal nets kept their wires
 ECO route          285 kept nets on long pins lost their wires first. Attempt 1:
                    5,466 violations after the first iteration and 819 after the
-                   second; then DRT-1231 in the third. Attempt 2 was routing at the
-                   time of this record.
+                   second; then DRT-1231 in the third. Attempt 2: 6,094, 1,434,
+                   1,234, 633, then 615 from the seventh to the thirtieth
+                   iteration; 435,707 um; 06:03 to 08:24
 =================  ========================================================================
 
 The tool's lines of the ECO (``5_4_eco.log``) and of its route:
@@ -82,6 +85,26 @@ The tool's lines of the ECO (``5_4_eco.log``) and of its route:
    [INFO DRT-0199]   Number of violations = 819.
    [ERROR DRT-1231] Pin u_header_queue.g_head\[1\].entry\[120\]$_DFF_P_/SI does not have access point
    [INFO FLW-0973] attempt 1: wires of clknet_4_14__leaf_u_header_queue.g_head\[1\].entry_clk removed (pin u_header_queue.g_head\[1\].entry\[120\]$_DFF_P_/SI without access point)
+   [INFO DRT-0199]   Number of violations = 6094.
+   [INFO DRT-0199]   Number of violations = 1434.
+   [INFO DRT-0199]   Number of violations = 1234.
+   [INFO DRT-0199]   Number of violations = 633.
+   [INFO DRT-0199]   Number of violations = 615.
+   (615 in each later iteration, to the thirtieth)
+   [INFO FLW-0975] detailed route done on attempt 2 of 4
+   [INFO FLW-0969] wrote 5_4_eco.odb
+
+The 615 violations of the last iteration, by layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     M4     M5     V5     V6
+   CutSpcTbl            0      0      0      0      0      0      8      1
+   EOL                  0      3      0      2      1      0      0      0
+   Metal Spacing       93    186      0     45      1      0      0      0
+   Recheck              3     67      0     47      4      0      0      0
+   Short                0    100      2      7      0      3      0      0
+   eolKeepOut           0     24      0     15      3      0      0      0
 
 2. The Fanout Limit
 ===================
@@ -125,11 +148,25 @@ found. The retry removed the wires of every net on that cell and started a
 second attempt, which begins from the first iteration again. A stop costs
 the time of a whole route (about 70 min).
 
+The second attempt did not converge. From the seventh iteration to the
+thirtieth, the count stayed at 615, mostly M1 and M2 spacing and M2 shorts.
+Attempt 1 had shown the same pattern after its second iteration (93 M1
+spacing, 185 M2 spacing, 104 M2 shorts). The iterations after the seventh
+were all optimization passes. Run 022's route reached its guide-tile and
+stubborn-tile passes by the fifth iteration and ended at 0. Where the 615
+lie, and whether they touch the 7 cells that the ECO's legalization moved
+(run 022: none), was not looked at. ``flow/eco_route.tcl`` counts an
+attempt as done when the router returns without error, so it passed a
+layout with 615 violations on to ``make final``. That was a weakness of the
+stage, now closed: it fails on any violation left (FLW-0991). Sign-off's routing and DRC
+checks judge the layout itself.
+
 5. What Remains
 ===============
 
-- The sign-off of this run: attempt 2 of the ECO's route, then ``make
-  final``, sign-off and the own checks, which follow in the same ``make
-  signoff``.
+- The 615 violations that the ECO's second route attempt left. Since the
+  commit of this record, ``flow/eco_route.tcl`` stops on any violation
+  left (FLW-0991, section 10.2 of the Rusel-LPD Flow Description), and
+  the run then goes on without the ECO.
 - The ECO route's stops on pins that the ECO did not touch (runs 019 and
   024). The retry answers them at the cost of a whole route each.
