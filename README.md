@@ -30,9 +30,9 @@ repair. Before its ECO, the routed block misses setup by 3.2 ps and has no
 slew violator on the flow's extraction; run 022 had -17.7 ps and 46
 violators. Its ECO estimates the nets of each clock split from placement,
 which is the fix for run 022's hold miss. The ECO's route stopped once on
-DRT-1231 and was routing its second attempt when the run's record was
-written, so run 024 has no sign-off verdict in this repository yet
-(`runs/024_fanout_limit.rst`).
+DRT-1231. Its second attempt ended with 615 violations, which the stage then
+passed on; the stage now fails on any violation left. Run 024 has no
+sign-off verdict in this repository (`runs/024_fanout_limit.rst`).
 
 **RTL freeze:** the RTL is frozen as of commit 0ff8e40 (`rtl/` last changed at 090422f).
 A later RTL change needs a reason from a report, a review or a failing test.
