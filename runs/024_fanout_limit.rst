@@ -161,7 +161,29 @@ layout with 615 violations on to ``make final``. That was a weakness of the
 stage, now closed: it fails on any violation left (FLW-0991). Sign-off's routing and DRC
 checks judge the layout itself.
 
-5. What Remains
+5. Sign-off
+===========
+
+``signoff run signoff/rusel_lpd.toml -j 8 --record``, part of ``make
+signoff``, 08:32 to 08:53. The items below were read from its report;
+the own checks were still running when this record was written.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rusel_lpd (not signed off): 26 passed; failed: electrical; open: slack
+   electrical fail pending/slew/*: nothing fails under the pending row rusel_lpd:electrical:slew/*: remove the row
+   slack fail setup/func/SS -0.001838 ns, u_header_check.occupied[0]$_SDFF_PN0_/QN to u_tag_xbar.stage_header[180]$_DFF_P_/D; 1 of 18530 endpoints
+   slack fail hold/func/SS -0.00062 ns, scan_in[10] to u_tag_xbar.bank[3].u_bank.forward_row[14]$_DFF_P_/SI; 1 of 18525 endpoints
+   routing pass rules 0 violations
+
+Hold at TT and FF +8.0 and +6.0 ps (run 022: -11.5 and -19.7 ps), setup at TT
+and FF +149.4 and +211.8 ps, utilization 54.15%, wire 435,708 um, drop
+1.93%, power 176.6 mW, clock-pin slew 47.6 ps, port skew 46.2 ps. The slew
+row is removed from ``signoff/pending``. Sign-off's routing check counts 0
+violations on the final layout, against the router's last count of 615.
+Why they differ was not looked at.
+
+6. What Remains
 ===============
 
 - The 615 violations that the ECO's second route attempt left. Since the

@@ -31,8 +31,12 @@ slew violator on the flow's extraction; run 022 had -17.7 ps and 46
 violators. Its ECO estimates the nets of each clock split from placement,
 which is the fix for run 022's hold miss. The ECO's route stopped once on
 DRT-1231. Its second attempt ended with 615 violations, which the stage then
-passed on; the stage now fails on any violation left. Run 024 has no
-sign-off verdict in this repository (`runs/024_fanout_limit.rst`).
+passed on; the stage now fails on any violation left. Sign-off of run 024
+(`--record`) gave SIGNOFF FAIL, 26 passed: setup -1.8 ps at SS (1 endpoint),
+hold -0.6 ps at SS (1 scan input), hold met at TT and FF (+8.0, +6.0 ps),
+no slew violation, routing 0 violations. The one failed item was the slew
+row of `signoff/pending`, which no longer fails and is removed
+(`runs/024_fanout_limit.rst`).
 
 **RTL freeze:** the RTL is frozen as of commit 0ff8e40 (`rtl/` last changed at 090422f).
 A later RTL change needs a reason from a report, a review or a failing test.
