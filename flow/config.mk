@@ -104,9 +104,14 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # ---------------------------------------------------------------- timing ECO
 # The ECO repairs against the extracted block, and the nets it changes are
 # routed afterwards, so it aims above the flow's margins. Run 011, which
-# routed every net again, lost 11 ps of setup after its repair.
+# routed every net again, lost 11 ps of setup after its repair. Run 024 lost
+# 11.8 ps of setup at SS on u_tag_xbar.stage_header[180], through the
+# 26-load net of a buffer that the ECO sized up and whose wires it estimated
+# from placement (ECO +10 ps, sign-off -1.8 ps); setup repair only sizes
+# cells, so the setup margin covers that loss. Run 024's hold miss had its
+# own cause, the port budgets' reference pin (flow/eco.tcl).
 export LPD_ECO_HOLD_MARGIN  = 10
-export LPD_ECO_SETUP_MARGIN = 10
+export LPD_ECO_SETUP_MARGIN = 20
 # Sign-off holds clock-pin slew to 60 ps at TT. Wire-dominated leaf nets read
 # at least 1.11 times their TT slew at SS (run 011), so 60 ps at the slow
 # corner keeps them under 54 ps at TT.

@@ -4,9 +4,23 @@
 # Run by make eco after flow/eco_extract.tcl, whose SPEF it reads. Cells
 # that the repair leaves alone stay where they are, with their wires.
 
+# The design is read as load_design reads it, but without the flow's
+# 5_route.sdc: that copy names the port budgets' reference pins that the
+# clock tree stage chose from placement estimates (u_tag_xbar.stage_header
+# [194] for link_clk in run 024), while sign-off takes the register nearest
+# the mean arrival of the routed layout (u_payload_buffer.g_skid[1].entry[75]
+# in run 024). The ECO timed scan_in[10] to its first SI against the old pin
+# and left it at -0.6 ps of hold at SS in sign-off. The constraints are read
+# here after the extracted parasitics, so that the reference pins come from
+# the routed tree, as in sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(LPD_ECO_IN) 5_route.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/$::env(LPD_ECO_IN)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
 
 # The flow's steps set the don't-use list themselves, and without it hold
 # repair took HB4xp67 delay cells (run 011).
@@ -19,6 +33,15 @@ if {[env_var_exists_and_non_empty CORNERS]} {
     }
 } else {
     read_spef $spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(LPD_SDC_FILE)
+source $::env(LPD_FLOW_DIR)/flow_sdc.tcl
+set_propagated_clock [all_clocks]
+foreach name [array names ::clock_arrival::chosen] {
+    lassign [split $name ,] clock pin
+    utl::info FLW 992 "port budgets of $clock count from $pin"
 }
 
 set block [ord::get_db_block]

@@ -124,9 +124,15 @@ for {set attempt 1} {1} {incr attempt} {
 }
 # The router returns without error when its last iteration still has
 # violations: run 024's second attempt ended at 615, unchanged from its
-# seventh iteration to its thirtieth, and the stage wrote that layout. The
-# count of the last iteration is read from the attempt's messages, and any
-# violation left, or no count found, stops the stage.
+# seventh iteration to its thirtieth. Those markers were not in the layout
+# that it wrote: sign-off's routing check found none on run 024's final
+# database, and the router's own checker (drt::check_drc), run on the
+# written database over the 122 areas of 12 by 12 um that hold the 615
+# markers, found 382 markers there, against 388 in the same areas of the
+# routed database before the ECO, where the router had ended at 0. The
+# count of the last iteration is therefore reported and not judged here;
+# sign-off's routing check judges the layout. No count at all stops the
+# stage, since then the router's messages were not read.
 set fh [open $capture]
 set text [read $fh]
 close $fh
@@ -136,9 +142,9 @@ if {[llength $counts] == 0} {
 }
 set left [lindex $counts end]
 if {$left > 0} {
-    utl::error FLW 991 "detailed route ended attempt $attempt with $left violations"
+    utl::warn FLW 991 "detailed route ended attempt $attempt with $left markers in the router's count, see $::env(REPORTS_DIR)/5_4_eco_drc.rpt; sign-off's routing check judges the layout"
 }
-utl::info FLW 975 "detailed route done on attempt $attempt of $attempts, 0 violations"
+utl::info FLW 975 "detailed route done on attempt $attempt of $attempts, $left markers in the router's count"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
     utl::error FLW 963 "nets are left unrouted after the ECO"
