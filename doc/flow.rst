@@ -633,7 +633,8 @@ routing     ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``  M2, M7 (M8 and M9 carr
 \           ``DETAILED_ROUTE_END_ITERATION``              30, so that markers that the router cannot clear
                                                           reach sign-off rather than holding the run
 ECO         ``LPD_ECO_HOLD_MARGIN``                       10 ps, against extracted parasitics
-\           ``LPD_ECO_SETUP_MARGIN``                      10 ps (run 011 lost 11 ps in the reroute)
+\           ``LPD_ECO_SETUP_MARGIN``                      20 ps (run 024 lost 11.8 ps on a resized
+                                                          buffer's net; run 011 lost 11 ps)
 \           ``LPD_ECO_CLOCK_SLEW``                        60 ps at SS on flop clock pins (section 10)
 \           ``LPD_ECO_SLEW_MARGIN``, ``_CAP_MARGIN``      15%, 10%, as before routing, since changed nets
                                                           are estimated (run 016)
@@ -757,8 +758,8 @@ Slew and capacitance    ``repair_design``, buffers and sizing,      15% under th
                         changed nets estimated on Steiner trees     the capacitance limit
                                                                     (``LPD_ECO_SLEW_MARGIN``,
                                                                     ``LPD_ECO_CAP_MARGIN``)
-Setup                   ``repair_timing``, sizing only, changed     10 ps (``LPD_ECO_SETUP_MARGIN``)
-                        nets estimated on global routes
+Setup                   ``repair_timing``, sizing only, changed     20 ps (``LPD_ECO_SETUP_MARGIN``)
+                        nets estimated from placement
 Leaf clock slew         split or driver sized up                    60 ps at the slow corner
                         (``flow/eco_clock_slew.tcl``)               (``LPD_ECO_CLOCK_SLEW``)
 Hold                    ``repair_timing``, delay buffers            10 ps (``LPD_ECO_HOLD_MARGIN``)
@@ -816,6 +817,27 @@ without its route. With the fix it times that launch at 167.5 ps and the
 path at -22.5 ps at the fast corner, which the hold repair then sees. The
 route and sign-off of that change are in the first full run that has it.
 
+The port budgets count from the register nearest the mean clock arrival
+(section 7). The flow's copy of the constraints, ``5_route.sdc``, names the
+pin that the clock tree stage chose from placement estimates
+(``u_tag_xbar.stage_header[194]`` for ``link_clk`` in run 024), while
+sign-off chooses it on the routed layout
+(``u_payload_buffer.g_skid[1].entry[75]`` in run 024). The ECO timed
+``scan_in[10]`` to its first SI against the old pin, left it unrepaired, and
+sign-off found hold -0.6 ps there at SS in both modes. The session now reads
+the design without ``5_route.sdc`` and reads the constraints and
+``flow/flow_sdc.tcl`` after the extracted parasitics, so that the reference
+pins come from the routed tree (FLW-0992 names them; run 025:
+``u_tag_xbar.stage_header[153]`` for ``link_clk``).
+
+Run 024 lost 11.8 ps of setup at SS between the ECO and sign-off on
+``u_tag_xbar.stage_header[180]`` (+10.0 ps in the ECO, -1.8 ps at sign-off).
+The path runs through a 26-load net whose driver the ECO sized up, so the
+net was timed from placement estimates until routed. Setup repair only
+sizes cells, so the setup margin is now 20 ps (``LPD_ECO_SETUP_MARGIN``),
+which covers that loss; the hold margin stays 10 ps, since run 024's hold
+miss had the cause above.
+
 The session logs the worst slack (FLW-0961) and the number of slew and
 capacitance violators (FLW-0979) after each step. The violators are counted
 from ``report_check_types``, because ``sta::max_slew_violation_count``
@@ -861,14 +883,22 @@ for run 020.
 
 The router returns without an error when its last iteration still has
 violations. Run 024's second attempt ended at 615, the same count from its
-seventh iteration to its thirtieth, and the stage wrote that layout. The
-stage now reads the count of the last iteration from the attempt's
-messages. It stops with FLW-0991 if any violation is left, and with
-FLW-0990 if it finds no count. The read was tried on the attempt logs of
-runs 024 (615, fails) and 022 (0, passes) and on an empty log (no count,
-fails). It has not yet run inside a route session. Where the stage stops,
-``make eco`` marks the ECO as failed, and the run goes on with the routed
-database without it.
+seventh iteration to its thirtieth, and the stage wrote that layout.
+Sign-off's routing check, the router's checker (``drt::check_drc``) run over
+the whole written layout, found no marker in run 024's final database. The
+615 markers lie in 122 areas of 12 by 12 um. The same checker, run directly
+on the databases over these areas, found 382 markers in the layout after the
+ECO and 388 in the routed layout before it, where the router had ended at
+0. These are the checker's own markers on a database read without sign-off's
+preparation, equal in number before and after the ECO, so the router's 615
+were not in the layout that it wrote. Most of the 615 (388) name one kept
+net, often a gated clock net, against ``VSS``, ``VDD`` or a cell, with no new
+or moved cell within 0.3 um. The stage therefore reports the count of the
+last iteration (FLW-0991, a warning that names the marker file, and
+FLW-0975) and leaves the judgement of the layout to sign-off's routing
+check. It stops with FLW-0990 if it finds no count, since then the router's
+messages were not read. Where the stage stops, ``make eco`` marks the ECO as
+failed, and the run goes on with the routed database without it.
 
 In run 020 the first attempt stopped on the same pin after 16 min. The
 second routed past it, ended its first two passes at 2,965 and 1,242
