@@ -14,5 +14,8 @@
 # (92 ps needed), on its layout before the ECO. Run 022, with the ECO in its
 # layout, confirmed the placement margin again (109.3 ps needed) and not the
 # tree margin (104.1 ps needed, on the paths of one 87-load egress net).
+# Run 024, the first full run with the fanout limit that removed that net,
+# confirmed both on its final layout (69.2 and 47.9 ps needed, 98.3% and
+# 98.6% of the endpoints met).
 set stage_margin(place)  121
 set stage_margin(cts)    72
