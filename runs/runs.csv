@@ -21,4 +21,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 021_outline_placement,2026-12-23,25991f3,placement on the re-derived outline (226.53 x 141.48 um),-28.2,-71.4,,,,16596,,,
 022_eco_landed,2026-12-24,d32261a,final after ECO (sign-off OPEN; ECO routed in one attempt),-42.3,,-19.7,0,0,17052.7,73.1,47.4,48.5
 023_fanout_trial,2026-12-23,d32261a,global route (trial: fanout limit 32 in the flow's constraints),20.6,,-1.5,0,,,,,
-024_fanout_limit,2026-12-24,f727fe8,ECO route ended with 615 violations on attempt 2 (clone of 8d48725 advanced to f727fe8 before the ECO; figures: routed before the ECO on the flow extraction; attempt 1 stopped on DRT-1231),-3.2,-3.2,-4.0,0,,,,,
+024_fanout_limit,2026-12-24,f727fe8,final after ECO (sign-off FAIL on a stale slew pending row; setup and hold at SS open; clone of 8d48725 advanced to f727fe8 before the ECO; ECO route attempt 1 stopped on DRT-1231; the router's last count 615 on attempt 2; sign-off routing 0),-1.8,,-0.6,0,0,17089.8,79.5,46.6,53.1
