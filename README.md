@@ -8,35 +8,31 @@ drops failed packets whole and passes good ones to the fabric. The block is
 one flat level, `rusel_lpd`, implemented on ASAP7 at 1.0625 GHz (941 ps) with
 22 SRAM macros.
 
-![Routed rusel_lpd (run 022)](runs/022_eco_landed.png)
+![Routed rusel_lpd (run 025)](runs/025_eco_on_024.png)
 
-**Status: not signed off.** Run 022 (`make signoff` on a clean clone of
-547746c, advanced to d32261a before any stage that d32261a changes) is the
-latest full run, on the outline derived for 54% (226.53 by 141.48 um). Its
-timing ECO routed in one attempt, so sign-off judged the layout with the ECO
-in it, and gave SIGNOFF OPEN: 26 checks pass, among them DRC, LVS,
-gate-level simulation, equivalence, crossings, the drop from bumps (1.83%
-and 1.93%), clock-pin slew (40.8 ps) and port skew (16.7 ps). Setup misses
-by 42.3 ps at SS and 27 pins exceed the slew limit at FF, all on one egress
-enable net of 87 loads; hold misses by 19.7 ps at FF on eight scan paths.
-Routed utilization is 54.04%, inside the floorplan check's window, and every
-own check passes but the tree stage's margin. Every miss stands in
-`signoff/pending` with its figure and cause. Release 1.0 is not made: no
-run has passed sign-off.
+**Status: not signed off by a closing run.** Run 025 is the first run of
+this block to give SIGNOFF PASS (28 passed, in both modes), and every own
+check passes. It is not one `make signoff` from a clean clone: it ran the
+timing ECO of 032ddb4 and everything after it (`make signoff-resume`,
+`--record`) on a copy of run 024's build, whose stages up to fill are the
+same for 032ddb4 (run 024: `make signoff` on a clean clone of 8d48725,
+advanced to f727fe8 before the ECO). Setup is met by 3.1 ps at SS and hold
+by 8.6 ps at FF, routed utilization is 54.17% and sign-off counts no routing
+or DRC violation. `signoff/pending` is empty. The closing run, one `make
+signoff` from a clean clone of one commit, is still to be made: run 026, a
+clean clone of 032ddb4, repeated run 024's placement, scan chains and clock
+tree exactly and was stopped in detailed routing, because its ECO route
+would need a second attempt (about 1 h) after a DRT-1231 stop that recurs on
+the same pin of the same database (runs 024 and 025,
+`runs/025_eco_on_024.rst`).
 
-Run 024 (`make signoff` on a clean clone of 8d48725, advanced to f727fe8
-before the ECO) routes the block with a fanout limit of 32 in the flow's
-repair. Before its ECO, the routed block misses setup by 3.2 ps and has no
-slew violator on the flow's extraction; run 022 had -17.7 ps and 46
-violators. Its ECO estimates the nets of each clock split from placement,
-which is the fix for run 022's hold miss. The ECO's route stopped once on
-DRT-1231. Its second attempt ended with 615 violations, which the stage then
-passed on; the stage now fails on any violation left. Sign-off of run 024
-(`--record`) gave SIGNOFF FAIL, 26 passed: setup -1.8 ps at SS (1 endpoint),
-hold -0.6 ps at SS (1 scan input), hold met at TT and FF (+8.0, +6.0 ps),
-no slew violation, routing 0 violations. The one failed item was the slew
-row of `signoff/pending`, which no longer fails and is removed
-(`runs/024_fanout_limit.rst`).
+The ECO of 032ddb4 reads the port budgets after extraction, so that their
+reference pins come from the routed tree as in sign-off (run 024's hold
+miss of -0.6 ps at SS on `scan_in[10]`), repairs setup with a 20 ps margin
+(run 024's -1.8 ps on a resized buffer's estimated net), and reports the
+router's last count after its route instead of failing on it: run 024's 615
+and run 025's 592 markers were not in the layout that sign-off checked
+(`runs/024_fanout_limit.rst`, section 6).
 
 **RTL freeze:** the RTL is frozen as of commit 0ff8e40 (`rtl/` last changed at 090422f).
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -47,50 +43,47 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained ingress | 256 bits a cycle | 256 | 022 (bench) |
-| Flit in to header out | at most 8 cycles | 8 | 022 (bench) |
-| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 022 (sign-off's coverage check) |
-| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16; 44,759 placed in the final layout | 022 |
-| Setup, extracted, SS | no violation | -42.3 ps, 39 endpoints (fab_ready into the egress skid); TT +67.8 ps, FF +122.9 ps | 022 |
-| Hold, extracted | no violation | -19.7 ps at FF (8 endpoints), -11.5 ps at TT (3); SS +5.8 ps | 022 |
-| Port registers | within 47 ps of the mean | 16.7 ps at SS, 0 of 1,431 over | 022 |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps, 0 of 7,818 pins over | 022 |
-| Slew, capacitance | Liberty and SDC limits | slew: 27 pins over 320 ps at FF (worst 334.8 ps), none at TT and SS; capacitance pass | 022 |
-| Utilization | 54% final | 54.04% routed, inside 53.5% to 54.5% | 022 |
-| Outline | 1.6:1, 31,930 to 32,600 um2 | 226.53 x 141.48 um, 32,049.5 um2 | 022 |
-| Detailed route | no violation | 0 (1 h 51 min); the ECO's route 0 (68 min, first attempt) | 022 |
-| Static IR drop | 2.5% per rail | 1.83% VDD, 1.93% VSS from bumps on a 40 um grid | 022 |
-| Power at TT | (report) | 176.4 mW | 022 |
-| DRC, LVS, gate-level simulation | no marker, match, pass | pass (103,845 markers of stock-block rules not judged) | 022 |
-| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 022 |
-| Scan shift through every chain | own check | pass, 16 chains | 022 |
-| No unknown control output after reset | own check | pass | 022 |
-| SLVT share | at most 35% of cells | pass, 4.2% | 022 |
-| RC correlation | 8% per layer | pass, 6 layers within 8% | 022 |
-| Stage margins | 95% of 1,000 endpoints | placement 121 ps (set from run 019) confirmed again, 97.8% met; tree 72 ps not, 73.3% met, 104.1 ps needed | 022 |
-| Clock tree at SS (own report) | (report) | flops within 31.2 ps after the tree, 73.1 ps on the final layout; port registers within 15.9 and 47.4 ps of their mean | 022 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 28 passed (not from a clean clone: ECO onward on run 024's build) | 025 |
+| Sustained ingress | 256 bits a cycle | 256 | 025 (bench) |
+| Flit in to header out | at most 8 cycles | 8 | 025 (bench) |
+| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 025 (sign-off's coverage check) |
+| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16 | 025 |
+| Setup, extracted | no violation | SS +3.1 ps, TT +150.2 ps, FF +212.0 ps | 025 |
+| Hold, extracted | no violation | SS +11.8 ps, TT +13.8 ps, FF +8.6 ps | 025 |
+| Port registers | within 47 ps of the mean | 46.2 ps (sign-off's port skew) | 025 |
+| Clock-pin slew at TT | at most 60 ps | 47.6 ps | 025 |
+| Slew, capacitance | Liberty and SDC limits | pass | 025 |
+| Utilization | 54% final | 54.17% routed, inside 53.5% to 54.5% | 025 |
+| Outline | 1.6:1, 31,930 to 32,600 um2 | 226.53 x 141.48 um, 32,049.5 um2 | 025 |
+| Detailed route | no violation | sign-off 0; the router's last count after the ECO route 592, not in the layout (attempt 1 stopped on DRT-1231) | 025 |
+| Static IR drop | 2.5% per rail | 1.93% (worst rail) | 025 |
+| Power at TT | (report) | 176.7 mW | 025 |
+| DRC, LVS, gate-level simulation | no marker, match, pass | pass (103,481 markers of stock-block rules not judged) | 025 |
+| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 025 |
+| Scan shift through every chain | own check | pass, 16 chains | 025 |
+| No unknown control output after reset | own check | pass | 025 |
+| SLVT share | at most 35% of cells | pass, 4.2% | 025 |
+| RC correlation | 8% per layer | pass, 6 layers within 8% | 025 |
+| Stage margins | 95% of 1,000 endpoints | placement 121 ps and tree 72 ps (set from run 019) confirmed: 98.6% and 98.5% met, 68.7 and 44.7 ps needed (run 024: 69.2 and 47.9) | 025 |
+| Clock tree at SS (own report) | (report) | flops within 47.8 ps after the tree, 79.5 ps on the final layout; port registers within 14.4 and 46.7 ps of their mean | 025 |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-**Release 1.0 is not made, and nothing here is signed off.** A release is
-one commit at which one `make signoff` from a clean clone, then `signoff run
-signoff/rusel_lpd.toml --release` and `make views` are run. The latest
-candidate is run 022 (d32261a; its clone began at 547746c and was advanced
-before any stage that d32261a changes). Its `make signoff` gave SIGNOFF
-OPEN (26 passed, every miss on a pending row), and `--release`, which admits
-no open item, gave SIGNOFF FAIL (27 passed; failed: slack, electrical).
-`make views` and `make check-views` built and passed the hand-off views from
-its final database, and the integration notes carry its figures. The open
-items, each in `signoff/pending`:
+**Release 1.0 is not made.** A release is one commit at which one `make
+signoff` from a clean clone, then `signoff run signoff/rusel_lpd.toml
+--release` and `make views` are run. Run 025 passed sign-off with the flow
+files of 032ddb4, but from run 024's build rather than from a clean clone,
+and `--release` and `make views` were not run on it. The last views were
+built and checked from run 022's final database, and the integration notes
+still carry run 022's figures. Open items, with `signoff/pending` empty:
 
-| Item | Figure (run 022) | Cause |
+| Item | Figure | Cause |
 |---|---|---|
-| Setup at SS | -42.3 ps, 39 endpoints | `fab_ready` into the egress registers through one enable net of 87 loads over 38.8 um (`net12801`); the ECO estimated that net with M5 resistance (84.6 ps for the NAND2 behind it, 156.1 ps routed); the fanout limit of 8d48725 leaves no such net (run 024 before its ECO: -3.2 ps, flow's extraction), not yet signed off |
-| Slew at FF | 27 pins, worst 334.8 ps | loads of the same net |
-| Hold at FF and TT | -19.7 ps (8 endpoints), -11.5 ps (3) | scan paths into `u_tag_xbar.stage_header` SI: the ECO split their launch clock leaf and timed the sinks that stayed on it with the leaf's SPEF from before the split (200.7 ps against 169.1 ps routed); f727fe8 estimates every net that a split changes, not yet signed off (run 024) |
-| Tree stage margin | 72 ps not confirmed (104.1 ps needed) | the same egress paths, which no stage before routing sees |
+| Closing run from a clean clone | none yet (run 026 stopped in detailed routing) | the ECO route's first attempt stops on DRT-1231 at the same pin of the same database (runs 024 and 025) and a retry costs about 1 h, so the whole run takes about 5 h 40 min |
+| ECO route DRT-1231 | 1 stop in each of runs 019, 020, 024, 025 | a kept net's pin without an access point in the router; cause in the router not found |
+| Views and integration notes | from run 022 | to be rebuilt from the release run |
 
 ## Documents
 
