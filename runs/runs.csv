@@ -22,4 +22,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 022_eco_landed,2026-12-24,d32261a,final after ECO (sign-off OPEN; ECO routed in one attempt),-42.3,,-19.7,0,0,17052.7,73.1,47.4,48.5
 023_fanout_trial,2026-12-23,d32261a,global route (trial: fanout limit 32 in the flow's constraints),20.6,,-1.5,0,,,,,
 024_fanout_limit,2026-12-24,f727fe8,final after ECO (sign-off FAIL on a stale slew pending row; setup and hold at SS open; clone of 8d48725 advanced to f727fe8 before the ECO; ECO route attempt 1 stopped on DRT-1231; the router's last count 615 on attempt 2; sign-off routing 0),-1.8,,-0.6,0,0,17089.8,79.5,46.6,53.1
-025_eco_on_024,2026-12-24,032ddb4,final after ECO (sign-off PASS; flow files of 032ddb4 from the ECO on, on run 024's build up to fill; ECO route attempt 1 stopped on DRT-1231; the router's last count 592 on attempt 2; sign-off routing 0),3.1,,8.6,0,0,17094.2,79.5,46.7,53.1
+025_eco_on_024,2026-12-24,032ddb4,final after ECO (sign-off PASS; flow files of 032ddb4 from the ECO on over run 024's build up to fill; ECO route attempt 1 stopped on DRT-1231; the router's last count 592 on attempt 2; sign-off routing 0),3.1,,8.6,0,0,17094.2,79.5,46.7,53.1
+027_release,2026-12-24,4a3dc6d,final after ECO (closing and release run: make signoff from a clean clone; sign-off PASS 28 and --release PASS 29; own checks PASS; views checked; ECO route attempt 1 stopped on DRT-1231; the router's last count 592 on attempt 2; sign-off routing 0; final database equal to run 025's),3.1,,8.6,0,0,17094.2,79.5,46.7,53.1
