@@ -92,27 +92,30 @@ M5     1.087                   capacitance
 M7     0.803                   capacitance
 =====  ======================  ===============
 
-Correlation record. On run 022's final database ``make rc-correlation``
+Correlation record. On run 027's final database ``make rc-correlation``
 compared the estimate that every stage before routing uses (``set_rc.tcl``)
-with the extraction of the 8,765 routed nets longer than 10 um, per layer,
-in R and C, against the 8% limit. Every layer is within 3.5%:
+with the extraction of the 9,249 routed nets longer than 10 um, per layer,
+in R and C, against the 8% limit. Every layer is within 4.2%:
 
 =====  ============  =======  =======  ======
 Layer  Length (um)   R err    C err    Result
 =====  ============  =======  =======  ======
-M2     53,741.7      +0.0%    -1.5%    PASS
-M3     95,596.6      -0.0%    -3.0%    PASS
-M4     68,848.3      -0.0%    +2.1%    PASS
-M5     43,557.0      +0.9%    -3.5%    PASS
-M6     86,459.6      -0.4%    -1.8%    PASS
-M7     8,389.2       -0.1%    -3.3%    PASS
+M2     55,363.0      +0.1%    -1.6%    PASS
+M3     96,654.8      -0.0%    -3.1%    PASS
+M4     69,244.8      -0.0%    +2.8%    PASS
+M5     45,607.0      +0.9%    -4.2%    PASS
+M6     87,020.4      -0.4%    -2.1%    PASS
+M7     8,598.9       -0.1%    -0.3%    PASS
 =====  ============  =======  =======  ======
 
 The stage margins (``flow/stage_margins.tcl``) were set from run 019: 121 ps
 after placement and 72 ps after the tree. Runs 020 and 022 confirmed the
 placement margin (106 and 109.3 ps needed); neither confirmed the tree
-margin (92 and 104.1 ps needed). The Rusel-LPD Own Checks, section 2.5,
-gives the method and the cause of the tree margin's miss in run 022.
+margin (92 and 104.1 ps needed). Since the fanout limit of run 024 both are
+confirmed: 69.2 and 47.9 ps needed in run 024, and 68.7 and 44.7 ps in runs
+025 and 027 (the release run). The Rusel-LPD Own Checks,
+section 2.5, gives the method and the cause of the tree margin's miss in
+run 022.
 
 The platform assigns ``DONT_USE_CELLS`` with ``=``, so the ``Makefile`` passes
 the list on the flow's command line. Synthesis maps at the slow corner

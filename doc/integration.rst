@@ -11,12 +11,9 @@ hard block with 22 SRAM macros inside. This note gives what the chip level
 must provide and may rely on. Port behaviour is in the Rusel-LPD Interface
 Specification.
 
-The figures of Sections 4 to 11 come from run 022, the final layout with its
-timing ECO, at d32261a. Run 022 is not signed off: inside the block setup
-misses by 42.3 ps at SS on the paths from ``fab_ready`` into the egress
-registers, hold by 19.7 ps at FF on eight scan paths, and 27 pins of one
-egress net exceed the slew limit at FF. Release 1.0 is not made, and the
-tables will be replaced by those of the release run. Clock and port figures are written by ``make
+The figures of Sections 4 to 11 come from run 027, the release run: one
+``make signoff`` from a clean clone of 4a3dc6d, which passed sign-off in
+both modes (SIGNOFF PASS). Clock and port figures are written by ``make
 integration-report`` (``scripts/integration_timing.tcl`` and
 ``scripts/integration_report.tcl``), with the sign-off parasitics of each
 corner and the committed constraints, one session per corner and mode.
@@ -76,28 +73,29 @@ The delay is counted from the clock pin, which is driven by
 between the early and late arrival, so the 5% derate of sign-off is taken
 out. The SRAM clock pins hang on the register tree of ``link_clk`` and see
 the same insertion delay as the flops around them. The delay at each corner
-of run 022 is listed below, in ps.
+of run 027 is listed below, in ps.
 
 ============  ======  ===================  =====  ======  ======  ======  ======
 Clock         Corner  Sinks                Pins   Min     Mean    Max     Spread
 ============  ======  ===================  =====  ======  ======  ======  ======
-``link_clk``  SS      registers            7,699  289.1   313.0   358.1   69.0
-``link_clk``  SS      SRAM clock pins      40     298.6   313.2   332.6   34.0
-``link_clk``  TT      registers            7,699  214.2   232.8   277.9   63.7
-``link_clk``  TT      SRAM clock pins      40     220.5   230.6   245.2   24.7
-``link_clk``  FF      registers            7,699  171.9   187.7   231.9   60.0
-``link_clk``  FF      SRAM clock pins      40     174.1   184.0   199.2   25.1
-``apb_pclk``  SS      registers            119    100.3   102.7   104.8   4.5
-``apb_pclk``  TT      registers            119    73.9    75.8    78.1    4.1
-``apb_pclk``  FF      registers            119    58.9    60.5    62.9    4.0
+``link_clk``  SS      registers            7,699  297.0   322.0   371.9   74.8
+``link_clk``  SS      SRAM clock pins      40     297.4   315.5   353.9   56.4
+``link_clk``  TT      registers            7,699  220.8   241.1   285.0   64.2
+``link_clk``  TT      SRAM clock pins      40     219.4   234.1   264.2   44.7
+``link_clk``  FF      registers            7,699  177.5   195.4   239.1   61.6
+``link_clk``  FF      SRAM clock pins      40     175.4   188.0   213.0   37.6
+``apb_pclk``  SS      registers            119    103.6   105.1   107.4   3.8
+``apb_pclk``  TT      registers            119    76.2    77.6    79.4    3.2
+``apb_pclk``  FF      registers            119    60.5    61.9    63.4    2.9
 ============  ======  ===================  =====  ======  ======  ======  ======
 
 Registers include the four reset synchronizer flops and leave out the 60
 clock gates. The mean register arrival is the reference of the port budgets
-in Section 3, and sign-off reports the same means (313.0, 232.8 and 187.7 ps
+in Section 3, and sign-off reports the same means (322.0, 241.1 and 195.4 ps
 for ``link_clk``). The spread covers every register. The registers next to the
-ports lie within 16.7 ps of their own mean at SS, against sign-off's limit of
-47.05 ps.
+ports lie within 46.2 ps of the mean at SS by sign-off's port skew, against
+its limit of 47.05 ps, so the port budgets of Section 3 leave little room
+for a later change of the block's tree.
 
 The pin net of ``link_clk`` runs from the pin to the first two tree buffers.
 The table below gives its load and the arrival at those
@@ -108,12 +106,12 @@ this part of the insertion delay only.
 ============  ======  ==============  ======================
 Clock         Corner  Pin load (fF)   At the first buffers
 ============  ======  ==============  ======================
-``link_clk``  SS      15.93 to 16.34  34.0 to 34.8 ps
-``link_clk``  TT      16.05 to 16.46  26.6 to 27.4 ps
-``link_clk``  FF      16.24 to 16.64  22.9 to 23.8 ps
-``apb_pclk``  SS      4.07 to 4.28    8.3 ps
-``apb_pclk``  TT      4.13 to 4.34    6.2 ps
-``apb_pclk``  FF      4.23 to 4.43    4.9 ps
+``link_clk``  SS      16.35 to 16.76  34.7 to 35.7 ps
+``link_clk``  TT      16.48 to 16.88  27.6 to 28.6 ps
+``link_clk``  FF      16.66 to 17.07  24.0 to 25.1 ps
+``apb_pclk``  SS      4.92 to 5.13    10.0 ps
+``apb_pclk``  TT      4.98 to 5.19    7.4 ps
+``apb_pclk``  FF      5.08 to 5.28    5.9 ps
 ============  ======  ==============  ======================
 
 5. Port timing
@@ -127,77 +125,77 @@ follows:
 
 * The setup requirement is how long before the capturing edge an input must
   arrive. It is negative where the input may arrive after the edge at the
-  pin, because the edge reaches the registers about 313 ps later at SS.
+  pin, because the edge reaches the registers about 322 ps later at SS.
 * The hold requirement is how long after the edge an input must stay.
 * Clock to output is how long after the launching edge an output switches,
   at most (max) and at least (min).
 
 The budget column gives the same quantity as the budget in Section 3 leaves
 it. Budgets count from the mean register arrival of Section 4, so they move
-with the corner. The slack is the worst of the interface and equals
-sign-off's port slack within 0.05 ps at every port.
+with the corner. The slack is the worst of the interface. On run 027 each
+equals, to the 0.1 ps shown, the worst slack that sign-off's timing lists
+for a path from or to that interface's ports in the same mode and corner.
 
-The inputs of run 022 are listed below. The scan inputs are timed in
+The inputs of run 027 are listed below. The scan inputs are timed in
 ``shift`` at 100 MHz, the only mode in which they carry data.
 
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 Interface                 Clock         Corner  Ports  Setup    Budget    Slack     Hold     Budget   Slack
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
-link layer (``rx_``)      ``link_clk``  SS      258    -79.9    226.0     305.9     248.3    291.1    42.8
-                                        TT             -72.9    312.9     385.8     196.1    217.6    21.5
-                                        FF             -65.2    360.3     425.5     167.9    174.6    6.7
-allocation (``alloc_``)   ``link_clk``  SS      26     -73.0    136.0     209.0     230.7    291.1    60.4
-                                        TT             -65.2    222.9     288.1     189.1    217.6    28.5
-                                        FF             -59.1    270.3     329.4     167.3    174.6    7.3
-fabric (``fab_``)         ``link_clk``  SS      1      228.3    186.0     -42.3     252.5    291.1    38.6
-                                        TT             205.1    272.9     67.8      195.2    217.6    22.4
-                                        FF             197.4    320.3     122.9     165.0    174.6    9.6
-APB (``apb_``)            ``apb_pclk``  SS      20     321.7    5,389.0   5,067.3   52.6     94.3     41.8
-                                        TT             309.4    5,418.3   5,108.9   46.8     69.9     23.1
-                                        FF             304.1    5,435.0   5,130.9   43.9     56.0     12.1
-scan, chains 0 to 14      ``link_clk``  SS      15     -101.8   5,165.0   5,266.8   283.9    291.1    7.2
-                                        TT             -73.5    5,251.9   5,325.4   203.9    217.6    13.6
-                                        FF             -53.8    5,299.3   5,353.1   164.7    174.6    9.9
-scan, chain 15            ``apb_pclk``  SS      1      313.5    5,389.0   5,075.5   46.1     94.3     48.3
-                                        TT             304.3    5,418.3   5,114.0   42.3     69.9     27.6
-                                        FF             300.9    5,435.0   5,134.1   38.9     56.0     17.1
+link layer (``rx_``)      ``link_clk``  SS      258    -85.9    216.3     302.2     253.7    299.4    45.6
+                                        TT             -78.6    304.0     382.7     201.5    225.3    23.8
+                                        FF             -69.7    352.5     422.2     172.8    182.2    9.4
+allocation (``alloc_``)   ``link_clk``  SS      26     -83.5    126.3     209.8     238.7    299.4    60.7
+                                        TT             -79.2    214.0     293.3     195.5    225.3    29.9
+                                        FF             -72.6    262.5     335.1     173.0    182.2    9.2
+fabric (``fab_``)         ``link_clk``  SS      1      147.5    176.3     28.8      241.6    299.4    57.7
+                                        TT             113.8    264.0     150.2     191.6    225.3    33.7
+                                        FF             100.6    312.5     212.0     165.1    182.2    17.1
+APB (``apb_``)            ``apb_pclk``  SS      20     320.2    5,386.5   5,066.2   58.5     96.8     38.2
+                                        TT             308.3    5,416.4   5,108.1   50.8     71.6     20.8
+                                        FF             302.9    5,433.6   5,130.7   46.9     57.3     10.4
+scan, chains 0 to 14      ``link_clk``  SS      15     -51.9    5,155.3   5,207.2   287.5    299.4    11.8
+                                        TT             -27.0    5,243.0   5,270.0   209.6    225.3    15.7
+                                        FF             -12.6    5,291.5   5,304.1   170.3    182.2    11.9
+scan, chain 15            ``apb_pclk``  SS      1      315.3    5,386.5   5,071.1   43.6     96.8     53.1
+                                        TT             306.2    5,416.4   5,110.2   41.5     71.6     30.1
+                                        FF             301.3    5,433.6   5,132.4   38.4     57.3     18.9
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 
-``fab_ready`` misses its budget by 42.3 ps at SS, because it also drives
-the skid control of the egress registers through one net of 87 loads; this
-is a miss of the block, listed as open, and the chip must not count on the
-420 ps budget of ``fab_ready`` at SS until it is closed. The link-clock scan
-inputs need 283.9 ps of hold at SS, within their budget of 291.1 ps, so the
-test controller must keep ``scan_in[14:0]`` stable for at least 284 ps after
-each rising edge of ``link_clk`` at the pin (Section 8). The APB inputs
+Every interface meets its budgets at every corner. ``fab_ready`` has the
+least setup slack, 28.8 ps at SS, because it also drives the skid control
+of the egress registers. The link-clock scan inputs need 287.5 ps of hold
+at SS, within their budget of 299.4 ps, so the test controller must keep
+``scan_in[14:0]`` stable for at least 288 ps after each rising edge of
+``link_clk`` at the pin (Section 8). The APB inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:7]`` reach no register and have no
 requirement.
 
-The outputs of run 022 are listed below. "Allowed" is the longest clock to
+The outputs of run 027 are listed below. "Allowed" is the longest clock to
 output that the budget allows, and "needed" the shortest that it needs for
 the receiver's hold.
 
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 Interface                 Clock         Corner  Ports  Max      Allowed   Slack     Min      Needed   Slack
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
-link layer (``rx_``)      ``link_clk``  SS      4      555.6    866.0     310.4     399.5    299.1    100.4
-                                        TT             401.3    779.1     377.8     293.5    225.6    68.0
-                                        FF             317.1    731.7     414.6     232.4    182.6    49.8
-allocation (``alloc_``)   ``link_clk``  SS      1      514.7    776.0     261.3     447.1    299.1    148.0
-                                        TT             376.6    689.1     312.5     328.0    225.6    102.4
-                                        FF             298.5    641.7     343.3     260.1    182.6    77.5
-fabric (``fab_``)         ``link_clk``  SS      380    552.0    826.0     274.0     383.8    299.1    84.7
-                                        TT             396.6    739.1     342.4     283.5    225.6    57.9
-                                        FF             310.8    691.7     380.9     225.4    182.6    42.8
-APB (``apb_``)            ``apb_pclk``  SS      35     264.5    5,311.0   5,046.5   193.8    102.3    91.5
-                                        TT             186.9    5,281.7   5,094.8   139.4    77.9     61.5
-                                        FF             141.9    5,265.0   5,123.1   107.6    64.0     43.6
-scan, chains 0 to 14      ``link_clk``  SS      15     633.7    5,805.0   5,171.2   422.5    299.1    123.4
-                                        TT             467.1    5,718.1   5,250.9   310.8    225.6    85.3
-                                        FF             371.9    5,670.7   5,298.8   247.5    182.6    64.9
-scan, chain 15            ``apb_pclk``  SS      1      261.5    5,311.0   5,049.5   225.4    102.3    123.1
-                                        TT             185.5    5,281.7   5,096.2   160.8    77.9     82.9
-                                        FF             141.9    5,265.0   5,123.1   123.2    64.0     59.2
+link layer (``rx_``)      ``link_clk``  SS      4      530.6    875.7     345.1     402.9    307.4    95.5
+                                        TT             381.4    788.0     406.5     297.4    233.3    64.1
+                                        FF             297.5    739.5     442.0     236.2    190.2    46.0
+allocation (``alloc_``)   ``link_clk``  SS      1      516.1    785.7     269.7     448.3    307.4    141.0
+                                        TT             378.9    698.0     319.1     329.9    233.3    96.6
+                                        FF             300.7    649.5     348.8     262.1    190.2    71.8
+fabric (``fab_``)         ``link_clk``  SS      380    580.7    835.7     255.0     401.2    307.4    93.9
+                                        TT             419.6    748.0     328.3     300.9    233.3    67.6
+                                        FF             328.0    699.5     371.5     243.4    190.2    53.1
+APB (``apb_``)            ``apb_pclk``  SS      35     275.8    5,313.5   5,037.7   201.4    104.8    96.6
+                                        TT             194.3    5,283.6   5,089.2   144.4    79.6     64.8
+                                        FF             147.4    5,266.4   5,119.0   110.9    65.3     45.6
+scan, chains 0 to 14      ``link_clk``  SS      15     633.8    5,814.7   5,180.9   412.6    307.4    105.3
+                                        TT             472.7    5,727.0   5,254.2   299.7    233.3    66.4
+                                        FF             380.5    5,678.5   5,298.0   235.4    190.2    45.1
+scan, chain 15            ``apb_pclk``  SS      1      269.9    5,313.5   5,043.7   232.4    104.8    127.7
+                                        TT             190.7    5,283.6   5,092.9   165.4    79.6     85.8
+                                        FF             145.2    5,266.4   5,121.2   126.3    65.3     60.9
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 
 ``fab_header[127:120]`` are tied to zero and have no clock to output.
@@ -209,7 +207,7 @@ Each domain can be reset alone, and the other goes on running. What the
 ports show is specified in the Rusel-LPD Interface Specification, Section 5
 (Resets). Both resets are asserted asynchronously and released through a
 two-flop synchronizer of their own clock (Rusel-LPD Block Specification,
-Section 7.2, Resets). The testbench of run 022 reset
+Section 7.2, Resets). The testbench of run 027 reset
 each domain alone in mid-traffic, with APB resets down to 2 APB cycles and
 link resets of 2 to 92 cycles inside APB resets, and made an access in the
 first cycle after each.
@@ -237,7 +235,7 @@ Link layer                             holds 16 header and 512 line credits from
                                        rise of ``rx_active``, and may send in that cycle
 =====================================  =================================================
 
-In run 022's testbench ``rx_active`` rose 131 cycles after every link reset
+In run 027's testbench ``rx_active`` rose 131 cycles after every link reset
 in mid-traffic. At start-up, with ``apb_presetn`` released 3 APB cycles and
 ``link_rst_n`` 24 link cycles after time zero, it rose after 148 cycles,
 because the fetch waited for the APB domain. After link resets that ended
@@ -261,7 +259,7 @@ after it, do not set ``ERR_STATUS``.
 
 The block's supply pins are its M9 straps, 1.5 um wide at a 5 um pitch,
 vertical, with M8 straps of the same size across them (Rusel-LPD Flow
-Description, Section 4, Power grid). The static drop of run 022 was analyzed
+Description, Section 4, Power grid). The static drop of run 027 was analyzed
 at TT (0.7 V) with the activity of the testbench's sustained workload, from
 24 supply points for each rail, each a 2 um square on M9. The points lie on a
 40 um grid of four rows and six columns where an M9 and an M8 strap of their
@@ -279,7 +277,7 @@ more densely. The points at (206.5, 131.77) on VDD and (224.0, 129.27) on
 VSS lie over the keep-out of Section 9, where the M9 straps carry no pin
 shape.
 
-The drop of run 022 on each rail is listed below. The limit is the
+The drop of run 027 on each rail is listed below. The limit is the
 specification's 2.5% for the block alone, and the chip's own drop adds to it.
 
 ======  ============  ======  ==========================================
@@ -293,17 +291,17 @@ Sign-off adds the specification's macro power of 1.5 mW for each
 ``fakeregfile_128x64`` and 2.5 mW for each ``fakeram_256x128`` to the
 macros' own Liberty power, where the specification assumes those figures to
 be the macros' whole power. The power and drop of sign-off are therefore
-pessimistic against the specification. The power of run 022 is split below
+pessimistic against the specification. The power of run 027 is split below
 both ways.
 
 ================================  =======================  ==========================
 Part                              Sign-off (mW)            Specification's macro
                                                            power (mW)
 ================================  =======================  ==========================
-Standard cells                    22.1                     22.1
+Standard cells                    22.3                     22.3
 18 ``fakeregfile_128x64``         105.2 Liberty + 27.0     27.0
 4 ``fakeram_256x128``             12.1 Liberty + 10.0      10.0
-Block                             176.4                    59.1
+Block                             176.7                    59.3
 ================================  =======================  ==========================
 
 No drop analysis was run with the specification's macro power. Every current
@@ -319,7 +317,7 @@ The block has 16 full-scan chains, stitched by placement and split by clock
 domain, so no chain crosses domains and none needs a lockup latch (Rusel-LPD
 Flow Description, Section 5, Scan). Every flop is in a chain except the four
 reset synchronizer flops (``u_link_reset_sync`` and ``u_apb_reset_sync``,
-both stages). The chains of run 022 are listed below.
+both stages). The chains of run 027 are listed below.
 
 =========  ============  ======================================  =====  ==========
 Chains     Clock         Ports                                   Flops  Output
@@ -352,9 +350,9 @@ Port                               ``func``                      ``shift``
 
 In ``shift`` every port has a budget of 4.5 ns. Section 5 gives the figures
 at the pin. Over the three corners ``scan_in[14:0]`` must be stable from
-54 ps until 284 ps after each rising edge of ``link_clk``, so it
+13 ps until 288 ps after each rising edge of ``link_clk``, so it
 should change near the falling edge. ``scan_out[14:0]`` is valid from 634 ps
-after a rising edge at SS until 248 ps after the next one at FF.
+after a rising edge at SS until 235 ps after the next one at FF.
 
 ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so
 their own paths are not timed, and the controller changes them only while
@@ -395,7 +393,7 @@ Internal setup and hold at SS and FF           every path through an SRAM arc, t
                                                read-modify-write loop among them
 Insertion delay at the SRAM clock pins         the pins' input capacitance only; the delay is
 (Section 4)                                    that of the standard-cell buffers
-Power and static drop (Section 7)              117.3 mW of SRAM Liberty power in run 022, two
+Power and static drop (Section 7)              117.3 mW of SRAM Liberty power in run 027, two
                                                thirds of the sign-off total
 =============================================  =====================================================
 
@@ -432,7 +430,7 @@ them is an estimate.
 11.1 Abstract, netlists and pins
 --------------------------------
 
-On run 022's database the abstract is a ``BLOCK`` of 226.53 by 141.48 um. Signal pins are
+On run 027's database the abstract is a ``BLOCK`` of 226.53 by 141.48 um. Signal pins are
 0.2 um long at the die edge, on M4 along the west and east edges and on M5
 along the north and south edges, in the order of section 3.4 of the Rusel-LPD
 Flow Description. The supply pins are the M9 straps, 1.5 um wide at a 5 um
@@ -449,7 +447,7 @@ M9         only the parts of the supply straps inside the keep-out, which
            carry no pin, so that the chip can land on every pin
 =========  ==================================================================
 
-The final netlist leaves out every cell without a signal pin. On run 022's
+The final netlist leaves out every cell without a signal pin. On run 027's
 database it equals the flow's ``6_final.v``. The LVS netlist keeps the taps,
 decaps and fillers, since they stand in the layout. In the pin file, order
 counts from 1 at the south end of the west and east edges and at the west
@@ -468,25 +466,26 @@ uncertainty, and the chip must add the block's share of OCV itself. Their
 clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which give the insertion delay that the chip's tree must allow for.
 
-The table below gives three port arcs of the views of run 022, rise and fall
+The table below gives three port arcs of the views of run 027, rise and fall
 in ps, as ``make check-views`` read them: at each corner the ``rx_`` input
 with the largest setup arc, the ``alloc_`` input with the largest hold arc,
 and ``fab_valid``, whose clock-to-output is read at the specification's load
 of 5 fF. Each equals the block's own timing without OCV to 0.01 ps. The
 same arcs with the 5% OCV derates of the constraints were not timed on run
-022.
+027.
 
 =====================================  =================  =================  =================
 Arc                                    SS                 TT                 FF
 =====================================  =================  =================  =================
-``rx_`` setup (``rx_data[114]`` at     -126.6 / -113.7    -111.8 / -109.5    -100.6 / -101.4
-SS and TT, ``rx_data[62]`` at FF)
-``alloc_bytes[2]`` hold                178.6 / 177.0      149.5 / 152.4      131.6 / 138.7
-``fab_valid`` clock-to-output          433.1 / 430.3      319.8 / 319.2      254.1 / 254.5
+``rx_`` setup (``rx_data[160]`` at     -133.1 / -119.5    -117.5 / -114.7    -105.5 / -106.3
+SS and TT, ``rx_data[54]`` at FF)
+``alloc_`` hold (``alloc_tag[7]`` at   183.6 / 187.2      153.8 / 160.1      137.4 / 144.4
+SS and TT, ``alloc_bytes[6]`` at FF)
+``fab_valid`` clock-to-output          464.2 / 460.1      344.8 / 343.9      275.4 / 275.9
 =====================================  =================  =================  =================
 
 ASAP7 has one set of extraction rules, so the SS, TT and FF files are one
-extraction of the final database under three names. On run 022 it equals the
+extraction of the final database under three names. On run 027 it equals the
 sign-off extraction of that run, line for line apart from the date.
 
 11.3 Constraints
@@ -502,15 +501,14 @@ stand-alone files that mean is represented by a reference pin, the register
 clock pin nearest the mean at all three corners at once. Sign-off picks the
 nearest pin at each corner alone, so a port's figures can differ from
 sign-off's by about the offset in the table below, at most 0.5 ps. The table
-gives the reference pins of ``func`` on run 022's database, with their
+gives the reference pins of ``func`` on run 027's database, with their
 arrivals and the mean in ps.
 
 ============  ============================================  ===============  ===============  ===============
 Clock         Reference pin                                 SS               TT               FF
 ============  ============================================  ===============  ===============  ===============
-``link_clk``  ``u_header_check.head[0][168]$_DFF_P_/CLK``     312.8 (313.0)    232.7 (232.8)    187.9 (187.7)
-``apb_pclk``  ``u_regs.u_snapshot.u_destination_sync.``      102.8 (102.7)    75.8 (75.8)      60.4 (60.5)
-              ``first_stage[1]$_DFF_P_/CLK``
+``link_clk``  ``u_tag_xbar.stage_header[20]$_DFF_P_/CLK``   322.2 (322.0)    240.9 (241.1)    195.6 (195.4)
+``apb_pclk``  ``u_regs.request_sent$_SDFFE_PP0P_/CLK``      105.2 (105.1)    77.6 (77.6)      61.8 (61.9)
 ============  ============================================  ===============  ===============  ===============
 
 Each file names its own pins and arrivals in its header. Clocks are
@@ -542,7 +540,7 @@ SDC                    SDC commands only, a reason above every exception, read b
                        written out by the timer, reference pins compared by count
 =====================  ======================================================================
 
-On run 022's database every check passed, and the port arcs agreed to
+On run 027's database every check passed, and the port arcs agreed to
 0.01 ps. Each check was seen to fail on a damaged copy of the views, as the
 table below shows.
 
@@ -563,6 +561,6 @@ reason of the ``scan_out`` false path taken out         ``sdc/func/reasons``
 reference pin renamed to one not in the design          read error (STA-0130) and an unmatched pin
 ======================================================  ===================================================
 
-On run 022's database ``make views`` took 9.6 minutes and ``make check-views``
-4.0 minutes, with 4 threads, beside the sign-off run. The GDS is copied from the flow, and neither it
+On run 027's database ``make views`` took 13.3 minutes and ``make
+check-views`` 5.0 minutes, with 4 threads, beside two sign-off runs. The GDS is copied from the flow, and neither it
 nor the netlists are checked by ``make check-views``.
