@@ -312,6 +312,28 @@ ci-place: floorplan
 clean-flow:
 	rm -rf $(WORK_HOME) $(TECH_DIR)
 
+# ---------------------------------------------------------------- release 1.0 database
+# Release 1.1 is an ECO on release 1.0's final layout, so make rebuilds that
+# layout with 1.0's scripts and holds it to run 027's: a DEF of the database,
+# each section sorted, against the digest in runs/027_layout.digest.
+IDENTITY := $(BUILD)/checks/identity
+
+.PHONY: base check-identity
+base:
+	$(MAKE) clean-flow
+	$(MAKE) final
+	$(MAKE) check-identity
+
+check-identity:
+	mkdir -p $(IDENTITY)
+	rm -f $(IDENTITY)/6_final.def
+	LPD_ODB=$(RESULTS)/6_final.odb LPD_DEF=$(IDENTITY)/6_final.def \
+	  openroad -no_splash -exit -log $(IDENTITY)/write_def.log scripts/layout_digest.tcl > /dev/null
+	status=0; \
+	python3 scripts/layout_digest.py $(IDENTITY)/6_final.def --against runs/027_layout.digest \
+	  > $(IDENTITY)/report.txt || status=1; \
+	cat $(IDENTITY)/report.txt; exit $$status
+
 # ---------------------------------------------------------------- sign-off
 # The whole flow from a clean build to GDS, the ECO included, every sign-off
 # check in both modes with its figures recorded in runs/signoff.csv, then the
