@@ -56,7 +56,7 @@ packet. Returns can lag the traffic by any number of cycles, but every credit
 comes back once the fabric has taken every good packet.
 
 ``rx_active`` is low during a link reset and stays low after it until the tag
-table has been swept and the enables have been fetched from the APB domain
+table has been swept and ``OPCODE_EN`` and ``CHECK_CTRL`` have been fetched from the APB domain
 (Section 5). While it is low, the link layer holds no credits, sends nothing,
 and starts again at a packet header when it rises. Slots that arrive while
 ``rx_active`` is low are ignored. A slot sent without a credit is a protocol
@@ -228,7 +228,8 @@ Bits          Contents
 ----------------
 
 Every header is checked in the order below, and the first check that fails
-gives the packet's error class. A packet that fails any check is dropped
+gives the packet's error class. Classes 1 and 4 depend on registers, which the
+link domain reads from its own copies (Section 4.2). A packet that fails any check is dropped
 whole: none of its beats reach the fabric, and its credits are returned.
 
 =====  ===============  ======================================================================
@@ -240,7 +241,9 @@ Class  Name             A packet fails when
                         ``ATOMIC``: the address is not a multiple of the length
 4      byte enable      ``WR_PART``, ``ATOMIC``: the enabled bytes are none, are not one
                         contiguous run, or their count differs from the length;
-                        ``ATOMIC`` also when the lowest enabled byte differs from address bits 3:0
+                        ``ATOMIC`` also when the lowest enabled byte differs from address bits 3:0;
+                        with ``WR_PART_SPARSE`` set, a ``WR_PART`` fails only when no byte is
+                        enabled or the count differs from the length
 5      unknown tag      a response's tag entry is free, or the tag's bank is not below ``TAG_BANKS``
 6      order            a response's offset differs from the entry's next offset
 7      overrun          a response's offset plus length exceeds the entry's expected bytes
@@ -285,21 +288,32 @@ Offset    Name             Access  Domain   Reset           Contents
 0x014     ``PKT_PASS``     RO      link     0x0000_0000     packets passed to the fabric
 0x018     ``PKT_DROP``     RO      link     0x0000_0000     packets dropped
 0x01C     ``ALLOC_COUNT``  RO      link     0x0000_0000     allocations taken
+0x020     ``CHECK_CTRL``   RW      APB      0x0000_0000     bit 0 ``WR_PART_SPARSE``: byte enables of ``WR_PART`` need not be contiguous
 ========  ===============  ======  =======  ==============  =============================================
 
 ``OPCODE_EN`` bits map to opcodes 0x01, 0x02, 0x03, 0x04, 0x11, 0x12 and 0x13,
 in that order from bit 0. Bits above those listed in each register read as
 zero and are ignored on writes.
 
-4.2 Enables
------------
+``CHECK_CTRL`` is new in release 1.1. Release 1.0 has no register at 0x020 and
+answers an access to it with ``apb_pslverr``. With ``WR_PART_SPARSE`` at 0,
+release 1.1 behaves in functional mode exactly as release 1.0, apart from that
+answer. Offsets from 0x024 up are not in the map.
 
-``OPCODE_EN`` lives in the APB domain, and the link domain checks headers
-against its own copy. A write to ``OPCODE_EN`` completes only once the link
-copy holds the new value, so every header whose first slot reaches ``rx_data``
-after the write has completed is checked against it. While the link domain is
-in reset, the write completes at once, and the link domain fetches the value
-before ``rx_active`` rises.
+4.2 Enables and check control
+-----------------------------
+
+``OPCODE_EN`` and ``CHECK_CTRL`` live in the APB domain, and the link domain
+checks headers against its own copies of both. The two registers cross to the
+link domain as one word, so the rules below hold for each of them alike. A
+write to either completes only once the link copy holds the new value, so
+every header whose first slot reaches ``rx_data`` after the write has
+completed is checked against it. While the APB side counts the link domain as
+in reset (Section 5), the write completes at once, and its value reaches the
+link copy before ``rx_active`` rises. A read of either register returns the APB value. While the link domain
+runs, a read that follows a write waits until the write's value has reached the
+link copy, and while the APB side counts the link domain as in reset, a read
+never waits for it.
 
 4.3 Error status, log and interrupt
 -----------------------------------
@@ -329,21 +343,27 @@ running.
 withdraws all credits and frees every tag. ``rx_active``, ``alloc_ready``,
 ``fab_valid`` and the credit outputs are low from the first rising edge of
 ``link_clk`` with the reset low. After the reset ends, the block clears the tag
-table in 128 cycles and fetches ``OPCODE_EN`` from the APB domain, and then
+table in 128 cycles and fetches ``OPCODE_EN`` and ``CHECK_CTRL`` from the APB domain, and then
 raises ``rx_active`` and ``alloc_ready`` together. The link domain's registers
 read as zero after a link reset. The APB side counts the link domain as in
 reset from the start of a link reset until the link domain has fetched
-``OPCODE_EN`` after it, a few APB cycles after the reset ends, so that even a
+``OPCODE_EN`` and ``CHECK_CTRL`` after it, a few APB cycles after the reset ends, so that even a
 reset of two cycles is seen. An APB access to a link-domain register in that
-window completes with ``apb_pslverr`` high, and a write of ``OPCODE_EN``
-completes at once. Drops that
+window completes with ``apb_pslverr`` high, and a write of ``OPCODE_EN`` or
+``CHECK_CTRL`` completes at once. Drops that
 were in flight to ``ERR_STATUS`` at the link reset may be lost.
 
-``apb_presetn`` low returns the APB registers to their reset values and holds
-``apb_pready`` and ``apb_irq`` low. Link traffic goes on, checked against the
-link copy of the enables, which is refreshed from the reset value of
-``OPCODE_EN`` once the APB reset ends, before the first APB access after it
-completes. Drops during the APB reset, and up to two APB cycles and three
+A link reset alone leaves ``OPCODE_EN`` and ``CHECK_CTRL`` as they are. Their
+link copies are cleared and fetched again with the APB values before
+``rx_active`` rises, so the first header after the reset is checked against the
+APB values, including those of every write that completed at once.
+
+``apb_presetn`` low returns the APB registers to their reset values
+(``OPCODE_EN`` to 0x7F, ``CHECK_CTRL`` to 0) and holds ``apb_pready`` and
+``apb_irq`` low. Link traffic goes on, checked against the link copies. Until
+they are refreshed from the reset values once the APB reset ends, before the
+first APB access after it completes, they hold the values of the last transfer
+that reached them, which can be a write whose access the APB reset cut short. Drops during the APB reset, and up to two APB cycles and three
 link cycles after it, do not set ``ERR_STATUS``.
 
 6. Ordering where requests meet
@@ -369,8 +389,8 @@ payload write and read on one buffer line          a line leaves only after it h
 drop and credit return                             a dropped packet's line credits return once its lines have
                                                    been written and skipped; its header credit returns as for
                                                    any header
-APB write of ``OPCODE_EN`` and headers in flight   headers that reached ``rx_data`` before the write completed
-                                                   may be checked against either value
+APB write of ``OPCODE_EN`` or ``CHECK_CTRL`` and   headers that reached ``rx_data`` before the write completed
+headers in flight                                  may be checked against either value
 APB clear of ``ERR_STATUS`` and a drop             the drop wins
 APB read of a counter during traffic               the value of some cycle during the access
 =================================================  ============================================================
