@@ -595,3 +595,88 @@ link-down level in every simulation, and the extra held-word load occurred
 306 times. With the event word mutant the longest time from a verdict to the
 APB side's event word was 68.1 ns in the copy and 70.0 ns in the design,
 against the 80 ns allowed.
+
+6. Release 1.1
+==============
+
+Release 1.1 adds ``CHECK_CTRL`` (Interface Specification, Sections 3.1, 4.1
+and 4.2). Its testbench is release 1.0's with one patch, applied with the RTL
+change to a copy under ``build/eco1/src``. The checks of Section 1.3 now cover
+``CHECK_CTRL`` on every read and write, and every run ends by reading nine
+registers. The reference model tracks the APB value, the link copy, the fetch
+before ``rx_active`` and the refresh after an APB reset. The ``apb`` run takes
+0x028 as its unmapped address in place of 0x020, and still reads 0x024. The
+random generator can draw sparse ``WR_PART`` packets, at a share of zero in
+the runs of Section 2, so those runs draw the same packets as before.
+
+6.1 Runs
+--------
+
+The two new runs are listed below.
+
+==================  ===========================================================  ====================================
+Run                 Stimulus                                                     Adds
+==================  ===========================================================  ====================================
+``sparse``          ``CHECK_CTRL`` written all ones (reads 1) and through        class 4 by the bit; enables in
+                    0x021 and 0x022; 0x024 read; eight placed ``WR_PART``        ``fab_header`` bits 111:96; the
+                    packets with non-contiguous enables (counts 2 and 15) in     first header after a write's
+                    either slot, with an empty slot between the header slots     completion checked with the new
+                    or before the data slot, with the bit at 0 and at 1; no      value
+                    enabled byte and wrong counts with the bit at 1; every
+                    ``ATOMIC`` class-4 rule at lengths 4, 8 and 16; then 16
+                    writes toggling the bit in traffic, each followed by a
+                    sparse ``WR_PART`` placed first after ``apb_pready``
+``check_reset``     Four link resets in traffic with the bit set: the value      a write in a link reset completes
+                    from before the reset, written during it, and written in     without waiting; a read in it
+                    the first APB cycle after it, each followed by a sparse      does not wait; the first header
+                    ``WR_PART`` as the first header after ``rx_active``; three   after ``rx_active`` and after an
+                    APB resets in traffic with sparse packets during them and    APB reset's refresh
+                    a ``CHECK_CTRL`` read or write as the first access after
+                    each
+==================  ===========================================================  ====================================
+
+During a write of ``OPCODE_EN`` or ``CHECK_CTRL`` in traffic, a header whose
+verdict differs between the two values is accepted either way and settled
+from what the fabric shows (Section 6 of the Interface Specification). A
+difference that the fabric cannot show, for a response or between two
+failing classes, waits until the write completes. Three faulty copies of the
+bench showed that these checks can fail: a model that takes the new value
+three cycles after completion fails ``sparse`` (17 mismatches), removing the
+either-value allowance fails ``sparse`` (30 mismatches, so the design does
+apply the new value to some headers before completion), and a wait-state
+check tightened by one fails ``check_reset``. On release 1.0's RTL both new
+runs fail with 30 mismatches each.
+
+6.2 Results
+-----------
+
+On the patched copy the sign-off bench check passes all twelve runs (16 of 16
+items, ``bench_rx_bits_per_cycle`` 256, ``bench_latency_cycles`` 8).
+``check_reset`` takes 11,741 cycles. Coverage is 100% of lines and 99.4% of
+branches (316 of 318), with the two misses of Section 5.4. The default draw
+of the mutant check kills 29 of 30 mutants and 20 of 20 control mutants. Its
+survivor is the snapshot request flag of Section 5.5 (``lpd_regs``,
+``request_sent``), the same site as on release 1.0.
+
+Draws on other seeds were also run on the same bench: seed 2 killed 30 of 30,
+seed 3 killed 30 of 30 and 19 of 20 control mutants (the held word loaded in
+source reset, as in Section 5.5), seed 5 killed 26 of 30, and seed 4 killed 25
+of 30, which is below the mutant check's bar. Seeds 2 and 3 ran on a bench
+that differed from the final one in comments and one wait-state check. Every survivor of seeds 4 and 5 lies in logic of
+release 1.0: a lookup error bit in ``lpd_tag_xbar``, ``scan_mode`` held at 0
+in ``lpd_reset_sync``, the ``RSP_ATOMIC`` length rule in the second lane,
+where the bench sends no ``RSP_ATOMIC``, the flush of the enable crossing, the
+snapshot flags and a reset term in ``lpd_slot_decode``. These stay open as
+gaps of the bench. No draw placed a mutant on the new byte-enable rule. The
+new register logic drew 14 mutants over the draws, each killed or shown
+equivalent.
+
+6.3 Not covered
+---------------
+
+The bench never resets the APB domain during an access, so an APB reset that
+cuts a ``CHECK_CTRL`` write short (Section 5 of the Interface Specification)
+is not simulated. Writes after a link reset are placed in the reset and in the
+first APB cycle after it, not in every APB cycle up to ``rx_active``.
+Gate-level simulation of the patched netlist was not run by the bench; the
+ECO's sign-off compares the final netlist with the patched RTL.
