@@ -658,18 +658,49 @@ of the mutant check kills 29 of 30 mutants and 20 of 20 control mutants. Its
 survivor is the snapshot request flag of Section 5.5 (``lpd_regs``,
 ``request_sent``), the same site as on release 1.0.
 
-Draws on other seeds were also run on the same bench: seed 2 killed 30 of 30,
-seed 3 killed 30 of 30 and 19 of 20 control mutants (the held word loaded in
-source reset, as in Section 5.5), seed 5 killed 26 of 30, and seed 4 killed 25
-of 30, which is below the mutant check's bar. Seeds 2 and 3 ran on a bench
-that differed from the final one in comments and one wait-state check. Every survivor of seeds 4 and 5 lies in logic of
-release 1.0: a lookup error bit in ``lpd_tag_xbar``, ``scan_mode`` held at 0
-in ``lpd_reset_sync``, the ``RSP_ATOMIC`` length rule in the second lane,
-where the bench sends no ``RSP_ATOMIC``, the flush of the enable crossing, the
-snapshot flags and a reset term in ``lpd_slot_decode``. These stay open as
-gaps of the bench. No draw placed a mutant on the new byte-enable rule. The
-new register logic drew 14 mutants over the draws, each killed or shown
-equivalent.
+Draws on other seeds were also run. Their survivors led to two additions to
+the bench, both in release 1.0's logic. The ``errors`` run now ends with
+classes 5, 7 and 6 as the second header of a flit in every bank, each read
+back through ``ERR_LOG``, ``RSP_ATOMIC`` responses of lengths 8, 4 and 16 that
+close a transfer in lane 1, and ``RSP_ATOMIC`` headers of illegal lengths in
+both lanes followed by data packets (34,546 to 44,238 cycles). The
+``link_reset`` run now ends with four link resets of 2 to 92 cycles that start
+while the second slot of a split ``WR_PART`` or ``ATOMIC`` header is owed
+(18,096 to 21,772 cycles). With them the draws give the results below.
+
+=======  ===========  ========  ==============================================
+Draw     All          Control   Survivors
+=======  ===========  ========  ==============================================
+default  29 of 30     20 of 20  ``request_sent`` (Section 5.5)
+seed 2   30 of 30     20 of 20  none
+seed 3   30 of 30     19 of 20  enable held word loaded in reset (Section 5.5)
+seed 4   28 of 30     18 of 20  argued below (25 of 30 before the additions)
+seed 5   26 of 30     18 of 20  argued below
+=======  ===========  ========  ==============================================
+
+The survivors left on seeds 4 and 5 are argued as follows; none was shown by
+a side-by-side simulation.
+
+* ``snapshot_wanted`` without its hold term differs only when a request
+  arrives after the fetch while the reply crossing is busy. A probe copy of
+  the bench counted 816 requests after the fetch over all runs, and the reply
+  crossing was never busy at one of them.
+* The enable crossing's flush ending after one APB cycle only lets the refresh
+  or the fetch arrive one or two APB cycles earlier, within the windows of
+  Section 4.
+* ``scan_mode`` held at 0 in the APB reset synchronizer is equivalent in
+  functional mode, in which ``scan_mode`` is low.
+* Entry 0 of the header queue clocked on the wrong edge loads the same value
+  half a cycle early, from registers only, into a free place.
+* The payload SRAM's chip enable held at 1 changes no write, and read data is
+  used only in the cycle after a beat issues with its line.
+* Bank 9's forwarding clock gate held open loads the same row, since the
+  forwarded row is read only after a cycle with a tag write.
+* The snapshot request dropped after one APB cycle is still caught by the
+  link side, whose reply starts on the request's rising edge.
+
+No draw placed a mutant on the new byte-enable rule. The new register logic
+drew 14 mutants over the draws, each killed or shown equivalent.
 
 6.3 Not covered
 ---------------

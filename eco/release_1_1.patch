@@ -691,7 +691,102 @@
          MIX_ATOMIC: g = atomic_request(4 << random_range(0, 2));
          default:    g = transfer_response(random_range(0, open_list.size() - 1), kind);
        endcase
-@@ -3430,7 +3539,7 @@
+@@ -2013,6 +2122,17 @@
+     apb_read(REG_ERR_LOG, data);
+   endtask
+ 
++  // A one-slot header in slot 0 and the drop as the second header of the
++  // flit, then ERR_LOG
++  task automatic second_drop(int g);
++    logic [31:0] data;
++    place(header_only(0), 0, -1);
++    place(g, 1, 0);
++    while (pk_number[g] < 0 || !verdict_known(pk_number[g], link_now))
++      link_wait(1);
++    apb_read(REG_ERR_LOG, data);
++  endtask
++
+   int boundary_tags [0:31];
+   int boundary_next [0:31];
+ 
+@@ -2220,6 +2340,45 @@
+     bytes_max           = 512;
+     background_start(200);
+     traffic(3000);
++    background_end();
++    settle();
++
++    // classes 5 to 7 as the second header of a flit in every bank, and
++    // RSP_ATOMIC there at lengths 8, 4 and 16 closing a transfer of 28 bytes
++    for (int b = 0; b < 16; b++) begin
++      tag = 12'(16 * (120 + b % 4) + b);
++      a = allocate(tag, 28);
++      while (alloc_queue.size() > 0)
++        link_wait(1);
++      second_drop(response(OP_RSP_ACK, tag ^ 12'h800, 0, 16));
++      second_drop(response(OP_RSP_ACK, tag, 0, 29));
++      second_drop(response(OP_RSP_ACK, tag, 4, 4));
++      place(header_only(0), 0, -1);
++      place(response(OP_RSP_ATOMIC, tag, 0, 8), 1, 0);
++      place(header_only(0), 0, -1);
++      place(response(OP_RSP_ATOMIC, tag, 8, 4), 1, 0);
++      place(header_only(0), 0, -1);
++      place(response(OP_RSP_ATOMIC, tag, 12, 16), 1, 0);
++      second_drop(response(OP_RSP_ATOMIC, tag, 28, 4));
++    end
++    settle();
++    read_all_registers();
++
++    // RSP_ATOMIC of illegal lengths in both lanes, each dropped with its one
++    // data slot and followed by data packets
++    for (int k = 0; k < 10; k++) begin
++      bytes = (k == 0) ? 0 : ((k == 1) ? 5 : ((k == 2) ? 10 : ((k == 3) ? 12 :
++              ((k == 4) ? 17 : ((k == 5) ? 32 : ((k == 6) ? 100 : ((k == 7) ? 255 :
++              ((k == 8) ? 256 : 511))))))));
++      tag = 12'(16 * 124 + k);
++      lone_drop(response(OP_RSP_ATOMIC, tag, 0, bytes));
++      send(write_request(48));
++      second_drop(response(OP_RSP_ATOMIC, tag, 0, bytes));
++      send(write_request(80));
++      send(partial_write(16));
++      settle();
++    end
++    read_all_registers();
+   endtask
+ 
+   // ==========================================================================
+@@ -3356,6 +3515,30 @@
+       wait_request(id);
+       wait_active();
+     end
++
++    // link resets while the second slot of a split header is still owed,
++    // its first slot in slot 0 or in slot 1: the link layer starts again
++    // at a header
++    for (int k = 0; k < 4; k++) begin
++      settle();
++      g = (k % 2 == 0) ? partial_write(8) : atomic_request(8);
++      pk_gap_at[g]     = 1;
++      pk_gap_length[g] = 40;
++      place(g, k / 2, -1);
++      while (pk_number[g] < 0)
++        link_wait(1);
++      link_wait(3 + k);
++      link_reset_request = 2 + 30 * k;
++      link_wait(2);
++      send_queue.delete();
++      wait_active();
++      send(read_request(16));
++      send(write_request(64));
++      send(partial_write(4));
++      send(atomic_request(16));
++      settle();
++      read_all_registers();
++    end
+     junk_inactive = 1'b0;
+   endtask
+ 
+@@ -3430,7 +3613,7 @@
      read_all_registers();
  
      // read-only and unmapped addresses
@@ -700,7 +795,7 @@
      unmapped[1] = 12'h024;
      unmapped[2] = 12'h03C;
      unmapped[3] = 12'h100;
-@@ -3501,6 +3610,246 @@
+@@ -3501,6 +3684,246 @@
    endtask
  
    // ==========================================================================
@@ -947,7 +1042,7 @@
    // Run control
    // ==========================================================================
    task automatic finish_run();
-@@ -3596,6 +3945,14 @@
+@@ -3596,6 +4019,14 @@
      link_enable           = 7'h7F;
      enable_next           = 7'h7F;
      enable_alt            = 7'h7F;
@@ -962,7 +1057,7 @@
      enable_switch_time    = NEVER;
      enable_uncertain_from = NEVER;
      latency_mode          = 1'b0;
-@@ -3629,6 +3986,7 @@
+@@ -3629,6 +4060,7 @@
      apb_poke              = 1'b0;
      apb_refresh_pending   = 1'b0;
      apb_enable            = 7'h7F;
@@ -970,7 +1065,7 @@
      apb_mask              = 7'h00;
      mask_known_from       = NEVER;
      irq_check_from        = NEVER;
-@@ -3644,6 +4002,7 @@
+@@ -3644,6 +4076,7 @@
      open_target           = 16;
      bytes_max             = 1024;
      early_permille        = 0;
@@ -978,7 +1073,7 @@
      generated_slots       = 0;
      generated_beats       = 0;
      pending_allocations   = 0;
-@@ -3691,6 +4050,10 @@
+@@ -3691,6 +4124,10 @@
        run_apb_reset();
      else if (test_name == "apb")
        run_apb();
