@@ -109,7 +109,7 @@ EARLY_CORES ?= $(NUM_CORES)
 early:
 	signoff run signoff/rusel_lpd.toml --early $(RESULTS)/3_place.odb -j $(EARLY_CORES)
 
-# The supply bumps of signoff/rusel_lpd.toml, from the floorplan's M9 straps.
+# The supply bumps of signoff/rusel_lpd_block.toml, from the floorplan's M9 straps.
 bump-sites:
 	LPD_ODB=$(RESULTS)/2_floorplan.odb openroad -no_splash -exit scripts/bump_sites.tcl | sed -n '/^# Generated/,$$p'
 
@@ -191,10 +191,14 @@ ci:
 	[ $$function -eq 0 ] && [ $$flow -eq 0 ]
 
 # ---------------------------------------------------------------- function
-# The testbench on the RTL, coverage and mutants, each in its own folder.
+# The testbench on the RTL, coverage and mutants, each in its own folder,
+# for release 1.0 and for the patched copy of release 1.1.
 function:
 	signoff run signoff/rusel_lpd.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench
 	signoff run signoff/rusel_lpd.toml --only coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/rusel_lpd_eco1.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/eco1_bench
+	signoff run signoff/rusel_lpd_eco1.toml --only coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/eco1_mutants
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, both netlists, pin order, SPEF per extraction corner, Liberty per
@@ -333,6 +337,16 @@ check-identity:
 	python3 scripts/layout_digest.py $(IDENTITY)/6_final.def --against runs/027_layout.digest \
 	  > $(IDENTITY)/report.txt || status=1; \
 	cat $(IDENTITY)/report.txt; exit $$status
+
+# ---------------------------------------------------------------- release 1.1 ECO
+# The functional ECO of release 1.1 on release 1.0's final layout. BASE_RESULTS
+# names the folder that holds 1.0's final database.
+ECO_DIR      := $(BUILD)/eco1
+ECO_SRC      := $(ECO_DIR)/src
+BASE_RESULTS ?= $(RESULTS)
+
+include eco/logic.mk
+include eco/physical.mk
 
 # ---------------------------------------------------------------- sign-off
 # The whole flow from a clean build to GDS, the ECO included, every sign-off
