@@ -348,20 +348,80 @@ BASE_RESULTS ?= $(RESULTS)
 include eco/logic.mk
 include eco/physical.mk
 
-# ---------------------------------------------------------------- sign-off
-# The whole flow from a clean build to GDS, the ECO included, every sign-off
-# check in both modes with its figures recorded in runs/signoff.csv, then the
-# project's own checks. Both parts run even if the first fails.
-# signoff-resume does the same from the stages already built, after a change
-# to a later stage's scripts.
-SIGNOFF_OUT := $(BUILD)/signoff/rusel_lpd
+# ---------------------------------------------------------------- release 1.1 own checks
+# The project's own checks that apply to the ECO's layout, and the clock
+# report on 1.0's final layout and on the ECO's. Stage margins do not apply,
+# since placement and the clock tree are 1.0's, and the cell count is
+# 1.0's synthesis.
+ECO_CHECKS  := $(BUILD)/checks/eco1
+ECO_FINAL    = $(ECO_RESULTS)/6_final.odb
+ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-check-floorplan eco-rc-correlation eco-clock-report
 
-.PHONY: signoff signoff-resume
+.PHONY: eco1 eco-own-checks $(ECO_OWN_CHECKS)
+eco1: eco-synth eco-diff eco-logic eco-place eco-route eco-repair eco-finish eco-summary
+
+eco-own-checks:
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-own-checks: PASS"
+
+eco-scan-shift:
+	sh scripts/scan_shift.sh $(ECO_FINAL) $(ECO_DIR)/scan_chains.tsv $(ECO_CHECKS)/scan
+
+eco-reset-x: eco-source
+	sh scripts/reset_x.sh $(ECO_CHECKS)/reset eco/design.json
+
+eco-check-floorplan:
+	LPD_ODB=$(ECO_FINAL) LPD_CHAINS=$(ECO_DIR)/scan_chains.tsv \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+eco-rc-correlation:
+	LPD_ODB=$(ECO_FINAL) LPD_SET_RC=$(TECH_DIR)/set_rc.tcl LPD_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -no_splash -threads 4 -exit scripts/rc_correlation.tcl
+
+eco-clock-report:
+	mkdir -p $(ECO_CHECKS)/clock
+	status=0; \
+	for side in base eco1; do \
+	  if [ $$side = base ]; then results=$(BASE_RESULTS); else results=$(ECO_RESULTS); fi; \
+	  LPD_STAGE=final LPD_RESULTS=$$results LPD_SET_RC=$(TECH_DIR)/set_rc.tcl LPD_REPORT=$(ECO_CHECKS)/clock/$$side.txt \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit -log $(ECO_CHECKS)/clock/$$side.log \
+	    scripts/clock_report.tcl > /dev/null || status=1; \
+	  echo "$$side:"; grep -E '^(CLOCK|clock_report)' $(ECO_CHECKS)/clock/$$side.log; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- sign-off
+# Release 1.1 from a clean build: release 1.0's database and its identity
+# check (make base), the ECO, every sign-off check of the ECO's layout in
+# both modes with its figures recorded in runs/signoff.csv, and the own checks
+# that apply. Every part runs even if one before it fails. signoff-resume goes
+# on from the stages already built, so a run may stop after make base and go
+# on later with the build kept. signoff-base is release 1.0's own sign-off,
+# outside this run.
+SIGNOFF_OUT     := $(BUILD)/signoff/rusel_lpd
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/rusel_lpd_eco1
+
+.PHONY: signoff signoff-resume signoff-base
 signoff:
-	$(MAKE) clean-flow
-	$(MAKE) signoff-resume
+	status=0; \
+	$(MAKE) base || status=1; \
+	$(MAKE) signoff-resume || status=1; \
+	exit $$status
 
 signoff-resume:
+	status=0; \
+	$(MAKE) final || status=1; \
+	$(MAKE) check-identity || status=1; \
+	$(MAKE) eco1 || status=1; \
+	signoff run signoff/rusel_lpd_eco1.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) --record || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) final
 	status=0; \
 	signoff run signoff/rusel_lpd.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
