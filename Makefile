@@ -355,7 +355,7 @@ include eco/physical.mk
 # 1.0's synthesis.
 ECO_CHECKS  := $(BUILD)/checks/eco1
 ECO_FINAL    = $(ECO_RESULTS)/6_final.odb
-ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-check-floorplan eco-rc-correlation eco-clock-report
+ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-slvt-share eco-check-floorplan eco-rc-correlation eco-clock-report
 
 .PHONY: eco1 eco-own-checks $(ECO_OWN_CHECKS)
 eco1: eco-synth eco-diff eco-logic eco-place eco-route eco-repair eco-finish eco-summary
@@ -373,6 +373,9 @@ eco-scan-shift:
 
 eco-reset-x: eco-source
 	sh scripts/reset_x.sh $(ECO_CHECKS)/reset eco/design.json
+
+eco-slvt-share:
+	LPD_ODB=$(ECO_FINAL) openroad -no_splash -exit scripts/slvt_share.tcl
 
 eco-check-floorplan:
 	LPD_ODB=$(ECO_FINAL) LPD_CHAINS=$(ECO_DIR)/scan_chains.tsv \

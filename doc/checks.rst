@@ -214,3 +214,29 @@ estimate of the plan, not a limit, so the target fails only when it cannot
 run. The ceiling on cells is the sign-off's size check. The chain length
 limit of 1,500 flops is held by ``check-floorplan``, which ``own-checks``
 runs as well.
+
+3. Release 1.1
+==============
+
+Release 1.1 is an ECO on release 1.0's layout, and its own checks are listed
+in the table below. ``make eco-own-checks`` runs the ones on the ECO's
+layout; the other two are steps of the build.
+
+=======================  ==========================================  ==========================================  ==========================================
+Target                   Reads                                       Limit                                       Seen to fail on
+=======================  ==========================================  ==========================================  ==========================================
+``check-identity``       release 1.0's rebuilt ``6_final.odb``,      every DEF section's digest equal to         run 027's DEF with one component moved
+                         ``runs/027_layout.digest``                  run 027's                                   by one site (COMPONENTS) and with one
+                                                                                                                 wire piece moved by one track (NETS)
+``eco-logic-check``      the patched database's netlist, the         every flop, clock gate and macro input      run 029's patch (18 points unproven,
+                         patched synthesized netlist                 proven equal, none on one side only         ``runs/029_eco_trial.rst``)
+``eco-scan-shift``       the ECO's final odb, its chain list         as ``scan-shift``                           as ``scan-shift``
+``eco-reset-x``          the patched RTL of ``eco/design.json``      as ``reset-x``                              as ``reset-x``
+``eco-slvt-share``       the ECO's final odb                         as ``slvt-share``                           as ``slvt-share``
+``eco-check-floorplan``  the ECO's final odb, its chain list         as ``check-floorplan``                      as ``check-floorplan``
+``eco-rc-correlation``   the ECO's final odb                         as ``rc-correlation``                       as ``rc-correlation``
+``eco-clock-report``     release 1.0's and the ECO's final layouts   report only                                 as ``clock-report``
+=======================  ==========================================  ==========================================  ==========================================
+
+Stage margins do not apply to the ECO, since its placement and clock tree
+are release 1.0's, and the cell count stays release 1.0's synthesis.

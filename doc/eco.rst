@@ -179,6 +179,20 @@ inferred from this cause, not shown. Synthesis, floorplan, placement and
 clock tree gave run 027's checksums in every folder tried, on the root file
 system and on a tmpfs with the platform copied to it.
 
+The release run (run 028), a clean clone in another folder, shows the same.
+The checksums of its databases are listed below against run 027's.
+
+=====================  ==========  ==========  =====================================
+Database               Run 027     Run 028     DEF
+=====================  ==========  ==========  =====================================
+``1_synth.odb``        9d24d8ef    9d24d8ef    (same file)
+``3_place.odb``        02d66523    02d66523    (same file)
+``4_cts.odb``          58caef17    58caef17    (same file)
+``5_1_grt.odb``        a11c1b72    f3f6f2e3    not compared
+``5_2_route.odb``      f0060699    d152ad53    not compared
+``5_4_eco_grt.odb``    6be49f7d    282c10bf    byte-identical, digest equal
+=====================  ==========  ==========  =====================================
+
 7. Release 1.0's ECO route
 ==========================
 
