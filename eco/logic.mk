@@ -48,7 +48,9 @@ eco-synth: tech eco-source
 # names only cells and nets that the database holds. Registers without a name
 # are matched by function first. The proof between the two synthesized
 # netlists then lists the endpoints that changed, with an input pattern for
-# each, which the difference's simulation needs to see rare changes.
+# each, which the difference's simulation needs to see rare changes. The
+# patched base is proven in turn, and derived again until nothing is left
+# unproven.
 eco-diff: tech
 	rm -rf $(ECO_DIFF) $(ECO_DIR)/logic_patch.tcl
 	mkdir -p $(ECO_DIFF)
@@ -64,6 +66,7 @@ eco-diff: tech
 	  --synthesized $(BASE_RESULTS)/1_2_yosys.v --registers $(ECO_DIFF)/register_map.txt \
 	  --counterexamples $(ECO_DIFF)/counterexamples.txt \
 	  --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --tech $(TECH_DIR) --prefix $(ECO_PREFIX) \
+	  --proof $(PROJECT)/eco/logic_equiv.tcl --macro-liberty $(ECO_MACRO_LIBERTY) \
 	  --patch $(ECO_DIR)/logic_patch.tcl --report $(ECO_DIR)/logic_diff.txt
 
 # ---------------------------------------------------------------- logic patch

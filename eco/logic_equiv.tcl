@@ -89,7 +89,18 @@ set only_gold {}
 set only_gate {}
 foreach port $gold_ports { if {$port ni $gate_ports} { lappend only_gold $port } }
 foreach port $gate_ports { if {$port ni $gold_ports} { lappend only_gate $port } }
-foreach port $only_gold { delete -port gold/x:[pattern $port] }
+# Inputs only in gold (the outputs of new flops) become inputs of the gate
+# too, so that the proof treats them as free inputs and a counterexample
+# gives their values.
+foreach port $only_gold {
+    if {[selection "gold/i:[pattern $port]"] ne ""} {
+        set width 1
+        regexp {wire width (\d+)} [tee -q -s result.string dump gold/w:[pattern $port]] -> width
+        add -input $port $width gate
+    } else {
+        delete -port gold/x:[pattern $port]
+    }
+}
 foreach port $only_gate { delete -port gate/x:[pattern $port] }
 
 # ---------------------------------------------------------------- proof
@@ -97,8 +108,7 @@ yosys rename -hide gold/w:* gold/i:* %d gold/o:* %d
 yosys rename -hide gate/w:* gate/i:* %d gate/o:* %d
 equiv_make gold gate equiv
 hierarchy -top equiv
-equiv_struct equiv
-equiv_simple -short equiv
+equiv_simple equiv
 tee -q -o $::env(LPD_REPORT) equiv_status equiv
 set handle [open $::env(LPD_REPORT)]
 set status [read $handle]
