@@ -56,7 +56,12 @@ patterns and the input patterns of a proof between the two synthesized
 netlists, which also lists the endpoints whose function changed. Logic of the
 patched netlist that has no match becomes new cells, named with the prefix
 ``eco1_``. New flops are the scan twin ``SDFHx1`` with ``SE`` on the scan
-enable. Endpoints whose function changed are rewired to the new logic.
+enable. Endpoints whose function changed are rewired to the new logic. The patched
+base is then proven against the patched synthesized netlist flop by flop,
+with the new flops' outputs as free inputs of both sides, and derived again
+with the proof's counterexamples. The stage fails while any point is left
+unproven, since a net matched by simulation alone can be another function
+(run 029).
 
 A gate of release 1.0 that the patch leaves without a load stays in place:
 its output is disconnected and its inputs keep their wires, because the frozen

@@ -79,9 +79,10 @@ Release 1.1 is not made. Its open items are listed below.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Logic patch of the ECO | 18 of 19,379 points unproven against the patched netlist (run 029) | the difference marked endpoints as changed by simulation only and reused a 1.0 net that agreed on every simulated pattern; the proof is to be made binding on it (`runs/029_eco_trial.rst`) |
+| Logic patch of the ECO | 18 of 19,379 points unproven against the patched netlist (run 029) | the difference marked endpoints as changed by simulation only and reused a 1.0 net that agreed on every simulated pattern (`runs/029_eco_trial.rst`); the proof is now part of the difference, which fails while a point is unproven, and the same 18 points stayed unproven after two rounds |
 | Release run | run 028 stopped after `make base` | the ECO, its sign-off, the views and the own checks on its layout follow with `make signoff-resume` |
-| Identity on two clean clones | one clone (run 028) | a second clean clone in another folder is still to be built |
+| Identity on two clean clones | run 028's result to come | a second clean clone in another folder is still to be built; two detailed routes of this block at once exceed the machine's memory |
+| ECO route | 18 markers on M2 when stopped (run 029) | a changed net meeting a held wire, which cannot move; held nets in markers are to be released and routed with the changed nets |
 
 Release 1.0's open items, with `signoff/pending` empty:
 
