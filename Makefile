@@ -358,7 +358,7 @@ ECO_FINAL    = $(ECO_RESULTS)/6_final.odb
 ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-slvt-share eco-check-floorplan eco-rc-correlation eco-clock-report
 
 .PHONY: eco1 eco-own-checks $(ECO_OWN_CHECKS)
-eco1: eco-synth eco-diff eco-logic eco-place eco-route eco-repair eco-finish eco-summary
+eco1: eco-synth eco-diff eco-logic eco-logic-check eco-place eco-route eco-repair eco-finish eco-summary
 
 eco-own-checks:
 	@failed=""; \
