@@ -267,8 +267,10 @@ check-views:
 # latencies. Scan ports are timed in shift, the mode they work in. The six
 # sessions run side by side, two threads each.
 # INTEGRATION_RUN names the run in the tables.
-INTEGRATION     := $(BUILD)/integration
+INTEGRATION     ?= $(BUILD)/integration
 INTEGRATION_RUN ?= the present build
+INTEGRATION_ODB ?= $(RESULTS)/6_final.odb
+INTEGRATION_SPEF ?= $(SIGNOFF_OUT)/parasitics
 
 integration-report:
 	mkdir -p $(INTEGRATION)
@@ -278,8 +280,8 @@ integration-report:
 	for corner in SS TT FF; do \
 	  for mode in func shift; do \
 	    if [ $$mode = func ]; then groups="rx alloc fab apb"; else groups="scan"; fi; \
-	    LPD_CORNER=$$corner LPD_MODE=$$mode LPD_ODB=$(RESULTS)/6_final.odb \
-	    LPD_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef LPD_SDC=$(PROJECT)/constraints/$$mode.sdc \
+	    LPD_CORNER=$$corner LPD_MODE=$$mode LPD_ODB=$(INTEGRATION_ODB) \
+	    LPD_SPEF=$(INTEGRATION_SPEF)/$$corner.spef LPD_SDC=$(PROJECT)/constraints/$$mode.sdc \
 	    LPD_GROUPS="$$groups" LPD_REPORT=$(INTEGRATION)/$${mode}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
 	      openroad -no_splash -threads 2 -exit scripts/integration_timing.tcl \
 	      > $(INTEGRATION)/$${mode}_$$corner.log 2>&1 & \
@@ -396,6 +398,20 @@ eco-clock-report:
 	  echo "$$side:"; grep -E '^(CLOCK|clock_report)' $(ECO_CHECKS)/clock/$$side.log; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------- release 1.1 hand-off
+# The views, their check and the integration figures of the ECO's final
+# layout, by the targets of release 1.0 in folders of their own.
+.PHONY: eco-views eco-check-views eco-integration-report
+eco-views:
+	$(MAKE) --no-print-directory views VIEW_ODB=$(ECO_FINAL) VIEW_GDS=$(ECO_RESULTS)/6_final.gds VIEWS=$(BUILD)/views_eco1
+
+eco-check-views:
+	$(MAKE) --no-print-directory check-views VIEW_ODB=$(ECO_FINAL) VIEWS=$(BUILD)/views_eco1 VIEW_CHECKS=$(BUILD)/checks/views_eco1
+
+eco-integration-report:
+	$(MAKE) --no-print-directory integration-report INTEGRATION=$(BUILD)/integration_eco1 \
+	  INTEGRATION_ODB=$(ECO_FINAL) INTEGRATION_SPEF=$(ECO_SIGNOFF_OUT)/parasitics
 
 # ---------------------------------------------------------------- sign-off
 # Release 1.1 from a clean build: release 1.0's database and its identity
