@@ -58,39 +58,48 @@ patched netlist that has no match becomes new cells, named with the prefix
 ``eco1_``. New flops are the scan twin ``SDFHx1`` with ``SE`` on the scan
 enable. Endpoints whose function changed are rewired to the new logic. The patched
 base is then proven against the patched synthesized netlist flop by flop,
-with the new flops' outputs as free inputs of both sides, and derived again
-with the proof's counterexamples. The stage fails while any point is left
-unproven, since a net matched by simulation alone can be another function
-(run 029).
+with the new flops' outputs as free inputs of both sides. Each counterexample
+of that proof joins the patterns with 63 patterns near it, in which every
+input is flipped with a chance of 1/256 to 1/4, and the patch is derived
+again. One counterexample alone rarely separates a false match, because the
+changed function hides behind a rare condition. With one counterexample a
+point, the 18 open points of run 029 stayed open after two rounds. From the fourth round on, the nets that the
+patch reused in the fan-in of an open point are no longer trusted, and the
+loads that wanted them get a copy of the patched netlist's own logic. The
+stage fails after eight rounds, or earlier when a round adds nothing, while
+any point is left unproven.
 
 A gate of release 1.0 that the patch leaves without a load stays in place:
 its output is disconnected and its inputs keep their wires, because the frozen
 placement admits no removed start cell other than fill. These gates are
 listed in ``removed_cells.tsv`` with that reason, and none is removed.
 
-The difference of the present patch, from ``make eco-diff`` in run 029 on run
-027's database, is given in the table below.
+The difference of the present patch, from ``make eco-diff`` in run 030 on run
+027's database, is given in the table below. The second round was proven.
 
 ================================================  =======
 Item                                              Count
 ================================================  =======
-Endpoints whose function changed                  49
-New gates                                         141
+Endpoints whose function changed                  58
+New gates                                         168
 New flops (``check_ctrl``, held word bit 7,       3
 ``wr_part_sparse``)
-Connections of release 1.0's cells changed        26
-Gates of release 1.0 left without load            35
+Connections of release 1.0's cells changed        29
+Gates of release 1.0 changed in place             40
+Gates of release 1.0 left without load            101
 Nets of release 1.0 whose pins changed            22
-New nets                                          144
-Width of the new cells                            975 sites
+New nets                                          171
+Width of the new cells                            1,164 sites
 ================================================  =======
 
 Of the changed endpoints, 32 are the bits of ``apb_prdata`` and 8 others lie
 in the APB decode and the enable crossing's control (``access_state``,
 ``access_served``, ``apb_pready``, ``apb_pslverr``, ``enable_dirty``,
-``enable_stale``, ``request_sent``). The other 9 are error bits of the header
-queue ahead of CHK and of the tag stage, which take the new class-4 rule. A
-patch written by hand at the points where the RTL changed would need fewer
+``enable_stale``, ``request_sent``). The other 18 are error bits of the
+header queue ahead of CHK (14 ring entries and two of the head register) and
+of the tag stage, which take the new class-4 rule. Run 029's difference found
+only 9 of these, since its simulation alone decided which endpoints changed.
+A patch written by hand at the points where the RTL changed would need fewer
 gates. The derived difference is larger because synthesis restructured the
 decode and read multiplexer of ``lpd_regs`` around the new offset. It is kept,
 since every gate of it is proved against the patched netlist.
@@ -116,15 +125,92 @@ to ``build/eco1/scan_chains.tsv``.
 4. Routing
 ==========
 
-Only nets whose pins changed are routed. Every other net's wire is set aside,
-and its exact shapes, patches included, stand in as fixed special wiring, so
-that global and detailed routing see only the changed nets and cannot move a
-held wire. After the route the original wires are restored, and every held
-net is compared with release 1.0's shape by shape. The stage fails on any
+4.1 Held and released nets
+--------------------------
+
+The nets whose pins changed are routed, together with the held nets that
+cross a new cell (Section 4.2). Every other net's wire is set aside, and its
+exact shapes, patches included, stand in as fixed special wiring, so that
+global and detailed routing see only the routed nets and cannot move a held
+wire. After the route the original wires are restored, and every held net is
+compared with release 1.0's shape by shape. The stage fails on any
 difference, on a net left without wiring, or on any marker in the router's
-own count at the end of its only attempt. The router's checker then runs over
-the areas around the new cells, on the ECO layout and on release 1.0's, and
-the stage fails on a marker that release 1.0's layout does not have.
+own count at the end of its only attempt.
+
+A held net is released when any of its M1, V1 or M2 shapes, via pads
+included, touches the footprint of a cell that the start lacks. The rule is
+applied to the placed database before global routing and names no net or
+cell, so it serves any patch, and the repair buffers of ``eco-repair`` as
+well, whose route takes ``7_3_route.odb`` as its start. A released net loses
+its wire and its guides and is routed from its pins. Released nets count
+toward ``nets_rerouted`` like the changed nets.
+
+The router's checker then runs over the areas around the new cells, on the
+ECO layout and on release 1.0's, and the stage fails on a marker that
+release 1.0's layout does not have. Spacing markers whose only source is one
+net are listed but do not fail the stage. They are notches between the M3
+pads of a VIA23 and a VIA34 on a short stub, which the router does not count
+and which release 1.0's layout carries in the same areas (25 of its 29
+markers there). A marker of one net of any other rule, such as minimum area,
+fails. With one new cell moved by two sites, the check failed on 9 new
+markers (shorts, spacing and minimum area on M1).
+
+The route of the present patch on run 029's placement is summarized in the
+table below.
+
+==============================================  ========
+Item                                            Count
+==============================================  ========
+Nets whose pins changed                         275
+Held nets released (19 of them clock nets)      182
+Nets routed                                     457
+Nets whose wire differs from release 1.0's      456
+Nets held                                       46,246
+==============================================  ========
+
+4.2 Wires across new cells
+--------------------------
+
+Fill cells have no pins, so release 1.0's router ran M2 and M3 freely across
+them. A new cell placed in fill sites then finds held wires on the tracks
+over its M1 pins. Placement (Section 3) only asks for one free landing for
+each pin, but the cell's pins need landings that suit one another and a way
+out on M2, and the router can move neither a held wire nor its own access
+points. Run 029's route, with every other net held, stalled at 18 markers.
+It was run again from the same placement with the marker report written
+after each iteration, and gave the same counts (576, 142, 141, 79, 35, 32,
+32, 18, 18), the first of them from a run stopped after iteration 0. Its
+markers are classified in the table below by the objects involved and by
+where they lie.
+
+=================================================  =========  =========  =========  =========
+Class                                              Iter. 0    Iter. 1    Iter. 3    Iter. 7
+=================================================  =========  =========  =========  =========
+Held wire against a routed net, in a new cell      83         32         45         18
+Held wire against a routed net, elsewhere          270        60         9          0
+Two routed nets, in a new cell                     65         46         25         0
+Two routed nets, elsewhere                         29         0          0          0
+Routed net alone (one net, or pending recheck)     96         0          0          0
+Routed net against a cell of release 1.0           20         0          0          0
+Routed net against a supply rail                   13         4          0          0
+Total                                              576        142        79         18
+=================================================  =========  =========  =========  =========
+
+The markers of the first iteration are spread over the block, 248 of them
+more than 0.5 um from any new cell, and are the router's usual first-pass
+conflicts. From the third iteration on, almost all lie inside new cells.
+
+The 18 markers left are all on M2 (14 shorts, 3 end-of-line keep-outs and
+one end-of-line spacing) in 12 new cells, between 14 held nets and the nets
+of the cells' pins. Each one lies on a held M2 shape over an M1 pin of the
+cell: 14 on wires of 0.27 to 4.2 um that cross the footprint, 4 on a via pad.
+Every held net in the markers of iterations 3 to 8 touches a new cell's
+footprint with an M1, V1 or M2 shape, but for two in iteration 3, whose
+markers the router cleared. Release 1.0's layout and the placement are both
+legal. The held wires only take the tracks that the new pins need.
+
+With the rule of Section 4.1, the first attempt on the same placement went
+from 1,286 markers to 198, 122, 4 and 0 in five iterations, at 4 threads.
 
 5. Bounds
 =========

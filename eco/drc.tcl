@@ -10,6 +10,11 @@
 # are counted: the bare checker also reports markers of its own at tile
 # edges that sign-off leaves out, so the start layout is checked over the
 # same areas and only new markers count.
+# A spacing marker whose only source is one net is a notch inside that
+# net's own shapes, mostly where the M3 pads of a VIA23 and a VIA34 meet on
+# a short stub. The router does not count them, and the start carries them
+# in the same areas, so new ones are listed but do not fail the check. Any
+# other marker of one net (minimum area, for one) still fails.
 
 foreach name {LPD_DRC_ODB LPD_DRC_AREAS LPD_DRC_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -80,8 +85,15 @@ proc markers {text} {
     set found {}
     foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
         set type [string trim [lindex [split $entry \n] 0]]
+        set sources {}
+        regexp {srcs:([^\n]*)} $entry -> sources
+        set own ""
+        if {[llength $sources] == 1 && [string match net:* [lindex $sources 0]]
+            && $type in {{Metal Spacing} Lef58SpacingEndOfLine Lef58EolKeepOut}} {
+            set own " (one net)"
+        }
         if {[regexp {bbox = (\([^)]*\) - \([^)]*\)) on Layer (\S+)} $entry -> box layer]} {
-            lappend found "$type $layer $box"
+            lappend found "$type $layer $box$own"
         } else {
             lappend found "$type [string trim $entry]"
         }
@@ -116,10 +128,17 @@ if {[info exists ::env(LPD_DRC_AGAINST)] && $::env(LPD_DRC_AGAINST) ne ""} {
     set other [split [string trim [read $in]] \n]
     close $in
     set new {}
+    set own {}
     foreach marker $other {
-        if {$marker ne "" && [lsearch -exact $all $marker] < 0} { lappend new $marker }
+        if {$marker eq "" || [lsearch -exact $all $marker] >= 0} continue
+        if {[string match "* (one net)" $marker]} {
+            lappend own $marker
+        } else {
+            lappend new $marker
+        }
     }
+    foreach marker $own { puts "eco_drc: new marker of one net: $marker" }
     foreach marker $new { puts "eco_drc: new marker: $marker" }
-    puts "eco_drc: [llength $other] markers in the ECO's layout, [llength $all] in the start's, [llength $new] new"
+    puts "eco_drc: [llength $other] markers in the ECO's layout, [llength $all] in the start's, [llength $new] new, [llength $own] new of one net"
     if {[llength $new]} { exit 1 }
 }

@@ -3,7 +3,8 @@
 # ============================================================================
 # Run by make in the flow's environment. The nets to route are the signal
 # nets without wires: eco/place.tcl (and eco/repair.tcl) removed the wires
-# of every net whose pins changed. Every other net is held: its wire is set
+# of every net whose pins changed. Nets whose wires cross a new cell are
+# released and routed with them. Every other net is held: its wire is set
 # aside, and its shapes stand in as special wiring, which both routers take
 # as fixed. A plain incremental detailed route would visit every window of
 # the block and may rip up held nets near its markers.
@@ -47,6 +48,97 @@ foreach net $held {
     }
 }
 
+# ---------------------------------------------------------------- release
+# Fill cells have no pins, so the start's router ran M2 freely over them.
+# A held wire across a new cell's footprint covers the access points of its
+# pins, and the router cannot move it: run 029 stalled at 18 markers, every
+# one inside a new cell or against a net crossing one. Held nets with an M1,
+# V1 or M2 shape touching the footprint of a cell that the start lacks are
+# therefore released, and routed with the changed nets. The rule reads only
+# the placed database.
+set bin 2000
+set footprints [dict create]
+set new_cells 0
+foreach inst [$block getInsts] {
+    if {[$reference findInst [$inst getName]] ne "NULL"} continue
+    set signal 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { set signal 1 }
+    }
+    if {!$signal} continue
+    incr new_cells
+    set box [$inst getBBox]
+    set footprint [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend footprints $bx,$by $footprint
+        }
+    }
+}
+
+proc crosses_footprint {footprints bin x1 y1 x2 y2} {
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            if {![dict exists $footprints $bx,$by]} continue
+            foreach footprint [dict get $footprints $bx,$by] {
+                lassign $footprint a b c d
+                if {$x1 <= $c && $x2 >= $a && $y1 <= $d && $y2 >= $b} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+set access_layers {M1 V1 M2}
+set via_boxes [dict create]
+set net_shapes [dict create]
+set released {}
+foreach net $held {
+    set shapes [eco_wires::shapes [$net getWire]]
+    dict set net_shapes $net $shapes
+    foreach shape $shapes {
+        if {[lindex $shape 0] in {tech block}} {
+            lassign $shape kind name x y
+            if {![dict exists $via_boxes $kind:$name]} {
+                set via [expr {$kind eq "tech" ? [$tech findVia $name] : [$block findVia $name]}]
+                set boxes {}
+                foreach via_box [$via getBoxes] {
+                    set layer [[$via_box getTechLayer] getName]
+                    if {$layer in $access_layers} {
+                        lappend boxes [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+                    }
+                }
+                dict set via_boxes $kind:$name $boxes
+            }
+            set boxes {}
+            foreach box [dict get $via_boxes $kind:$name] {
+                lassign $box a b c d
+                lappend boxes [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+            }
+        } elseif {[lindex $shape 0] in $access_layers} {
+            set boxes [list [lrange $shape 1 4]]
+        } else {
+            continue
+        }
+        set hit 0
+        foreach box $boxes {
+            if {[crosses_footprint $footprints $bin {*}$box]} { set hit 1; break }
+        }
+        if {$hit} {
+            lappend released $net
+            break
+        }
+    }
+}
+foreach net $released {
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    dict unset net_shapes $net
+    lappend routed $net
+}
+set held [dict keys $net_shapes]
+utl::info FLW 1157 "[llength $released] held nets cross the footprints of $new_cells new cells and are released"
+
 # ---------------------------------------------------------------- hold
 # The held nets lose the guides of 1.0's global route, which the detailed
 # router would otherwise read as nets to connect (DRT-0218).
@@ -65,7 +157,7 @@ set set_aside [dict create]
 set boxes 0
 foreach net $held {
     set wire [$net getWire]
-    set shapes [eco_wires::shapes $wire]
+    set shapes [dict get $net_shapes $net]
     $wire detach
     dict set set_aside $net $wire
     $net clearGuides
@@ -173,11 +265,14 @@ foreach net [eco_wires::signal_nets $block] {
 set report [open $::env(LPD_ROUTE_REPORT) w]
 puts $report "# Generated by eco/route.tcl"
 puts $report "nets_routed\t[llength $routed]"
+puts $report "nets_released\t[llength $released]"
 puts $report "nets_held\t[dict size $set_aside]"
 puts $report "nets_compared\t$compared"
 puts $report "nets_differing\t$differing"
 puts $report "router_markers\t$markers"
-foreach net $routed { puts $report "routed\t[$net getName]" }
+foreach net $routed {
+    puts $report "[expr {$net in $released ? "released" : "routed"}]\t[$net getName]"
+}
 close $report
 
 if {$unwired} { utl::error FLW 1151 "$unwired routed nets have no wire" }
