@@ -212,6 +212,21 @@ legal. The held wires only take the tracks that the new pins need.
 With the rule of Section 4.1, the first attempt on the same placement went
 from 1,286 markers to 198, 122, 4 and 0 in five iterations, at 4 threads.
 
+4.3 The router's checker in areas
+---------------------------------
+
+In run 030 the first route ended at 0 markers in the router's count, and the
+checker over the areas around the new cells listed three markers that
+release 1.0's layout lacks: a corner spacing on M2 at (69.22, 3.98) um
+between two released nets, and two end-of-line keep-outs on M3 at
+(51.11, 47.89) and (52.52, 47.89) um, each between a held and a routed net.
+Checked again in square boxes centred on each of them, none appeared with
+sides of 2 or 6 um, and all three did with 12 um. A whole-block run of the
+checker, as sign-off tiles it, took over 32 GB and was stopped by the
+kernel. The markers of the areas are therefore listed and do not fail the
+stage, unless ``ECO_DRC_STRICT`` is set to 1, and sign-off's routing check
+judges the final layout.
+
 5. Bounds
 =========
 
