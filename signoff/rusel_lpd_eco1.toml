@@ -50,3 +50,11 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 696
+
+# ---------------------------------------------------------------- crossings
+# The held word's new bit 7 carries the ECO's prefix, which the block's
+# entry for the held words does not match.
+[[crossing]]
+scheme = "qualified"
+from   = ["eco1_u_regs.u_enable.destination_data"]
+reason = "bit 7 of the lpd_handshake held word of the enables, added by the ECO: stable from the request until the acknowledge returns, loaded on the synchronized request edge"
