@@ -25,12 +25,14 @@ gds   = "$results/6_final.gds"
 # Kinds left out: netlist and logic, since the change adds logic and the
 # cells that carry it; base_layers and layers, since the new cells and their
 # wires take sites and tracks. The clock tree is kept: the new flops (eco1_*)
-# join existing leaf nets as sinks, and no clock cell changes.
+# join existing leaf nets as sinks, and no clock cell changes. Fill cells
+# under the new cells are removed and the rows filled again, which sign-off
+# does not count as a change of placement.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "eco1_*"]
-reason = "fill cells under the ECO's new cells are removed and the rows filled again around them; the new flops are new sinks of existing leaf nets"
+except = ["eco1_*"]
+reason = "the new flops are new sinks of existing leaf clock nets"
 
 # ---------------------------------------------------------------- ECO goals
 # Bounds derived in the ECO document, section 5, from the patched logic and
