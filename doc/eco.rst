@@ -122,6 +122,22 @@ leaf clock net and scan-enable branch. No clock buffer is changed, and the
 limit of 1,500 flops a chain is checked. The chain list of the ECO is written
 to ``build/eco1/scan_chains.tsv``.
 
+After the route, the ECO's layout is extracted and timed in both modes at SS
+and FF, and an endpoint is broken when its slack falls below the lesser of
+its slack in release 1.0 and the margins of 1.0's timing ECO (20 ps for
+setup, 10 ps for hold). Cells of release 1.0 keep their masters and places,
+so setup is repaired on the worst path to each broken endpoint in two ways.
+A start net that feeds new cells as well as start cells gets a ``BUFx4``
+(``SL``) that takes the new loads, placed in fill beside its driver. Where
+the start net feeds buffers of its own, the new buffer is fed from the one
+with the most setup slack, so that the net that gains a pin, and is routed
+again, lies off the broken path. New cells on the path take the ``SL``
+flavour of their master, which has the same footprint. Hold is repaired by
+delay buffers ahead of the endpoint. The repaired cells are routed as in
+Section 4, and the stage fails if any endpoint is still broken. The flow's
+``repair_timing`` is not used, because it made no progress with only new
+cells free to change and then crashed in ``dbInst::swapMaster`` (run 030).
+
 4. Routing
 ==========
 
@@ -262,6 +278,13 @@ Figure              Bound  Derived from
 ``cells_moved``     0      no start cell moves
 ``nets_rerouted``   696    changed pins of the patch, scan, clock, repair
 ==================  =====  ==============================================
+
+The patch has grown since these bounds were derived (171 new cells and 1,164
+sites in run 030, Section 2), and the held nets that the route releases
+(Section 4.1) are not among the terms. The bounds were kept as they were
+derived. Sign-off measured the figures of run 030 below them: 183 cells
+added, none removed or moved (sign-off counts neither fill nor refill), and
+596 nets rerouted.
 
 6. Identity of release 1.0's database
 =====================================

@@ -564,3 +564,64 @@ reference pin renamed to one not in the design          read error (STA-0130) an
 On run 027's database ``make views`` took 13.3 minutes and ``make
 check-views`` 5.0 minutes, with 4 threads, beside two sign-off runs. The GDS is copied from the flow, and neither it
 nor the netlists are checked by ``make check-views``.
+
+12. Release 1.1
+===============
+
+Release 1.1 is a functional ECO on release 1.0's layout (Rusel-LPD ECO
+Description). Outline, pins, pin order, macros, supply grid and clock tree
+are those of release 1.0, and no cell of release 1.0 moved, so the abstract
+and every port budget stay as they are. The chip sees the changes below.
+
+12.1 Register
+-------------
+
+``CHECK_CTRL`` at offset 0x020 is new (Rusel-LPD Interface Specification,
+Sections 4.1 and 4.2). It resets to 0, which keeps release 1.0's class-4
+rule, so software written for release 1.0 runs unchanged. Bit 0
+(``WR_PART_SPARSE``) lets the byte enables of a ``WR_PART`` be sparse. The
+link domain takes its copy of the bit with ``OPCODE_EN``, in the same
+enable word, so the fetch after a link reset takes no extra cycle:
+``rx_active`` rose at link cycle 142 after reset in the four-state reset
+check of both releases.
+
+12.2 Scan chains
+----------------
+
+Three new flops join two chains, each just ahead of a flop of its own clock
+on the same leaf net, as the table below shows. Every other chain is
+unchanged.
+
+=====  ============  ==========  ======================  ======================
+Chain  Clock         Flops       New flops at            Output
+=====  ============  ==========  ======================  ======================
+2      ``link_clk``  514 to 515  position 168            now the complement of
+                                                         the input
+15     ``apb_pclk``  117 to 119  positions 25 and 115    complement, as before
+=====  ============  ==========  ======================  ======================
+
+Positions count from 0 at ``scan_in``. Chain 2 now has an odd length, so
+``scan_out[2]`` returns the complement of ``scan_in[2]``, and the test
+program must expect one more bit on it. A load of the longest chain takes
+515 cycles.
+
+12.3 Timing and clocks
+----------------------
+
+The table below compares the figures of the ECO's layout in run 030 with
+release 1.0's in run 027, both from the project's own timing of each
+extracted layout, one corner and mode a session.
+
+==========================================  ============  ============
+Figure                                      Release 1.0   Release 1.1
+==========================================  ============  ============
+Worst setup slack, ``func``, SS (ps)        3.1           4.2
+Worst hold slack, ``func``, SS (ps)         11.8          12.1
+Worst hold slack, ``func``, FF (ps)         8.6           8.6
+Flop skew on the final layout, SS (ps)      79.5          79.5
+Port registers, worst from mean, SS (ps)    46.7          46.6
+Clock-pin slew, SS (ps)                     53.1          53.1
+==========================================  ============  ============
+
+The port timing of Section 5 was not written again for the ECO's layout,
+so its figures are release 1.0's.

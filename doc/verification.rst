@@ -709,5 +709,6 @@ The bench never resets the APB domain during an access, so an APB reset that
 cuts a ``CHECK_CTRL`` write short (Section 5 of the Interface Specification)
 is not simulated. Writes after a link reset are placed in the reset and in the
 first APB cycle after it, not in every APB cycle up to ``rx_active``.
-Gate-level simulation of the patched netlist was not run by the bench; the
-ECO's sign-off compares the final netlist with the patched RTL.
+The bench itself was not run on the patched netlist. Sign-off of the ECO's
+layout ran its gate-level simulation of the final netlist and compared that
+netlist with the patched RTL, and both passed in run 030.
