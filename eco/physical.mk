@@ -206,6 +206,7 @@ eco-summary:
 	@test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-summary: FAIL, no $(ECO_RESULTS)/6_final.odb"; exit 1; }
 	@LPD_BASE_ODB=$(BASE_RESULTS)/6_final.odb LPD_FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 	  LPD_FILL_LIST=$(TECH_DIR)/fill_cells.txt LPD_SUMMARY=$(ECO_DIR)/summary.tsv LPD_REMOVED=$(ECO_DIR)/removed_cells.tsv \
+	  LPD_ROUTE_REPORTS="$(ECO_DIR)/route.tsv $(ECO_DIR)/repair_route.tsv" \
 	  openroad -no_splash -exit $(PROJECT)/eco/summary.tcl > $(ECO_DIR)/summary.log 2>&1; \
 	  status=$$?; grep -h '^eco_summary' $(ECO_DIR)/summary.log || status=1; \
 	  echo "Chains changed (chain, flops, new positions):"; grep -h '^chain' $(ECO_DIR)/place.tsv | cut -f2-; \
