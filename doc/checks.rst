@@ -220,7 +220,7 @@ runs as well.
 
 Release 1.1 is an ECO on release 1.0's layout, and its own checks are listed
 in the table below. ``make eco-own-checks`` runs the ones on the ECO's
-layout; the other two are steps of the build.
+layout; the other three are steps of the build.
 
 =======================  ==========================================  ==========================================  ==========================================
 Target                   Reads                                       Limit                                       Seen to fail on
@@ -230,6 +230,9 @@ Target                   Reads                                       Limit      
                                                                                                                  wire piece moved by one track (NETS)
 ``eco-logic-check``      the patched database's netlist, the         every flop, clock gate and macro input      run 029's patch (18 points unproven,
                          patched synthesized netlist                 proven equal, none on one side only         ``runs/029_eco_trial.rst``)
+``eco-summary``          the ECO's and release 1.0's final odb,      no start cell moved or removed unlisted;    run 028's layout before the route
+                         the routes' reports                         each rerouted net changed or listed by      reports were read (245 nets listed
+                                                                     a route                                     only by a route)
 ``eco-scan-shift``       the ECO's final odb, its chain list         as ``scan-shift``                           as ``scan-shift``
 ``eco-reset-x``          the patched RTL of ``eco/design.json``      as ``reset-x``                              as ``reset-x``
 ``eco-slvt-share``       the ECO's final odb                         as ``slvt-share``                           as ``slvt-share``

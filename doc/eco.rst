@@ -63,11 +63,11 @@ of that proof joins the patterns with 63 patterns near it, in which every
 input is flipped with a chance of 1/256 to 1/4, and the patch is derived
 again. One counterexample alone rarely separates a false match, because the
 changed function hides behind a rare condition. With one counterexample a
-point, the 18 open points of run 029 stayed open after two rounds. From the fourth round on, the nets that the
-patch reused in the fan-in of an open point are no longer trusted, and the
-loads that wanted them get a copy of the patched netlist's own logic. The
-stage fails after eight rounds, or earlier when a round adds nothing, while
-any point is left unproven.
+point, the 18 open points of run 029 stayed open after two rounds. From the
+fourth round on, the nets that the patch reused in the fan-in of an open point
+are no longer trusted, and the loads that wanted them get a copy of the
+patched netlist's own logic. The stage fails after eight rounds, or earlier
+when a round adds nothing, while any point is left unproven.
 
 A gate of release 1.0 that the patch leaves without a load stays in place:
 its output is disconnected and its inputs keep their wires, because the frozen
@@ -303,8 +303,8 @@ cells that it updates in an order that follows memory addresses. Two builds
 in one folder therefore gave global-route databases with different checksums
 and byte-identical DEFs, and the difference carries on to the final database.
 A clean clone built on another machine gave every sign-off figure of run 027
-with another checksum of ``6_final.odb``; that its DEF equals run 027's is
-inferred from this cause, not shown. Synthesis, floorplan, placement and
+with another checksum of ``6_final.odb`` (a7d0bc2e), which run 028 below
+reproduced. Synthesis, floorplan, placement and
 clock tree gave run 027's checksums in every folder tried, on the root file
 system and on a tmpfs with the platform copied to it.
 
@@ -320,7 +320,13 @@ Database               Run 027     Run 028     DEF
 ``5_1_grt.odb``        a11c1b72    f3f6f2e3    not compared
 ``5_2_route.odb``      f0060699    d152ad53    not compared
 ``5_4_eco_grt.odb``    6be49f7d    282c10bf    byte-identical, digest equal
+``6_final.odb``        b45a2ce9    a7d0bc2e    digest equal (``make check-identity``)
 =====================  ==========  ==========  =====================================
+
+The final database of run 028 has the checksum a7d0bc2e that the build on
+the other machine gave, and its digest equals run 027's in every section,
+so that build's layout is run 027's as well. A second clean clone in a third
+folder, to show the check once more, was not built.
 
 7. Release 1.0's ECO route
 ==========================

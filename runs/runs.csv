@@ -24,6 +24,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 024_fanout_limit,2026-12-24,f727fe8,final after ECO (sign-off FAIL on a stale slew pending row; setup and hold at SS open; clone of 8d48725 advanced to f727fe8 before the ECO; ECO route attempt 1 stopped on DRT-1231; the router's last count 615 on attempt 2; sign-off routing 0),-1.8,,-0.6,0,0,17089.8,79.5,46.6,53.1
 025_eco_on_024,2026-12-24,032ddb4,final after ECO (sign-off PASS; flow files of 032ddb4 from the ECO on over run 024's build up to fill; ECO route attempt 1 stopped on DRT-1231; the router's last count 592 on attempt 2; sign-off routing 0),3.1,,8.6,0,0,17094.2,79.5,46.7,53.1
 027_release,2026-12-24,4a3dc6d,final after ECO (closing and release run: make signoff from a clean clone; sign-off PASS 28 and --release PASS 29; own checks PASS; views checked; ECO route attempt 1 stopped on DRT-1231; the router's last count 592 on attempt 2; sign-off routing 0; final database equal to run 025's),3.1,,8.6,0,0,17094.2,79.5,46.7,53.1
-028_release_base,2026-12-25,b4637b5,release 1.0's timing ECO route attempt 2 (first part of release 1.1's run: make base from a clean clone in another folder; files equal to run 027's up to the clock tree; attempt 1 stopped on DRT-1231 at the same pin with 592 markers; running at the record),,,,,,,,,
+028_release_base,2026-12-25,969a4af,final after release 1.1 ECO (release run: make base from a clean clone of b4637b5 continued at b469a43 with identity check PASS; ECO stages at ad77f2b to 969a4af; route and repair route at 0 in the router's count on their only attempt; sign-off PASS 28 with --record; views checked),4.2,,8.6,0,0,17112.4,79.5,46.6,53.1
 029_eco_trial,2026-12-25,6ebb0ea,ECO route of release 1.1 on run 027's database (144 new cells in fill sites; logic check 18 points unproven; route stopped at 18 markers in its 12th iteration),,,,,18,,,,
 030_eco_proven,2026-12-25,52c2ae1,final after release 1.1 ECO on run 027 (logic proven; route and repair route at 0 in the router's count on their only attempt; sign-off 27 passed with crossings and frozen failing on configuration and fixed by 420e66b and 969a4af; record not run),4.2,,8.6,0,0,17112.4,79.5,46.6,53.1
