@@ -379,8 +379,8 @@ The 592 markers are classified in the table below by the nets they involve.
 ======================================================  =======
 Class                                                   Markers
 ======================================================  =======
-ECO net (new hold-buffer nets and changed nets) against 154
-kept wires
+ECO net (new hold-buffer nets and changed nets)         154
+against kept wires
 Kept net against a supply rail                          181
 Kept net against a kept net or cell                     91
 Scan-enable nets stripped by the long-pin rule          166

@@ -10,7 +10,9 @@ one flat level, `rusel_lpd`, implemented on ASAP7 at 1.0625 GHz (941 ps) with
 
 ![Routed rusel_lpd (run 027)](runs/027_release.png)
 
-**Status: release 1.0 signed off; release 1.1 not yet signed off.** Release
+![Release 1.1's new cells in red on release 1.0's layout (run 028)](runs/028_release.png)
+
+**Status: releases 1.0 and 1.1 signed off.** Release
 1.0 (commit 4a3dc6d) was signed off by run 027, one `make signoff` from a
 clean clone, with SIGNOFF PASS (28 passed, in both modes), every own check
 passing, and `--release` SIGNOFF PASS (29 passed). Setup is met by 3.1 ps at
@@ -19,14 +21,17 @@ no routing or DRC violation (`runs/027_release.rst`).
 
 Release 1.1 adds the register `CHECK_CTRL` (sparse `WR_PART` byte enables) as
 a functional ECO on release 1.0's layout (`doc/eco.rst`). Its RTL and bench
-change is the patch `eco/release_1_1.patch`, on whose patched copy the bench,
-coverage (100% of lines, 99.4% of branches) and mutants (29 of 30, 20 of 20
-control) pass under `signoff/rusel_lpd_eco1.toml`. Its first ECO run on run
-027's database (run 029) placed and stitched the new cells, but the check of
-the patched database against the patched netlist failed on 18 points of the
-class-4 logic, so no layout of release 1.1 exists yet. The release run (run
-028) has started with `make base` from a clean clone; what it reached is in
-`runs/028_release_base.rst`.
+change is the patch `eco/release_1_1.patch`. Release 1.1's run (run 028)
+rebuilt release 1.0's database from a clean clone, held it to run 027's
+layout (identity check PASS), and built the ECO on it: 168 new gates and 3
+new flops proven against the patched netlist at all 19,379 points, placed in
+fill sites with no cell of release 1.0 moved, routed with every other wire
+held (0 in the router's count on the only attempt), and repaired to setup
++4.2 ps at SS and hold +8.6 ps at FF. Sign-off of the ECO's layout gave SIGNOFF PASS
+(28 passed, in both modes, with the frozen start and the ECO's goals
+among them), every own check that applies passed, and `--release` gave
+SIGNOFF PASS, 30 passed, with the lock and record checks among them
+(`runs/028_release_base.rst`).
 
 **RTL freeze:** the RTL is frozen as of commit 0ff8e40 (`rtl/` last changed at 090422f).
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -35,31 +40,33 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 Each figure names the run that made it (records in `runs/`).
 
-| Target | Specification | Result | Run |
+| Target | Specification | Release 1.0 (run 027) | Release 1.1 (run 028) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 28 passed (`make signoff` from a clean clone of 4a3dc6d); `--release`: SIGNOFF PASS (29 passed, the record check among them) | 027 |
-| Sustained ingress | 256 bits a cycle | 256 | 027 (bench) |
-| Flit in to header out | at most 8 cycles | 8 | 027 (bench) |
-| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 027 (sign-off's coverage check) |
-| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16; 45,464 placed (sign-off's `placed_cells`, without fill, decap or tap) | 027 |
-| Setup, extracted | no violation | SS +3.1 ps, TT +150.2 ps, FF +212.0 ps | 027 |
-| Hold, extracted | no violation | SS +11.8 ps, TT +13.8 ps, FF +8.6 ps | 027 |
-| Port registers | within 47 ps of the mean | 46.2 ps (sign-off's port skew) | 027 |
-| Clock-pin slew at TT | at most 60 ps | 47.6 ps | 027 |
-| Slew, capacitance | Liberty and SDC limits | pass | 027 |
-| Utilization | 54% final | 54.17% routed, inside 53.5% to 54.5% | 027 |
-| Outline | 1.6:1, 31,930 to 32,600 um2 | 226.53 x 141.48 um, 32,049.5 um2 | 027 |
-| Detailed route | no violation | sign-off 0; the router's last count after the ECO route 592, not in the layout (attempt 1 stopped on DRT-1231) | 027 |
-| Static IR drop | 2.5% per rail | 1.93% (worst rail) | 027 |
-| Power at TT | (report) | 176.7 mW | 027 |
-| DRC, LVS, gate-level simulation | no marker, match, pass | pass (103,481 markers of stock-block rules not judged) | 027 |
-| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 027 |
-| Scan shift through every chain | own check | pass, 16 chains | 027 |
-| No unknown control output after reset | own check | pass | 027 |
-| SLVT share | at most 35% of cells | pass, 4.2% | 027 |
-| RC correlation | 8% per layer | pass, 6 layers within 8% | 027 |
-| Stage margins | 95% of 1,000 endpoints | placement 121 ps and tree 72 ps (set from run 019) confirmed: 98.6% and 98.5% met, 68.7 and 44.7 ps needed (run 024: 69.2 and 47.9; run 025 as run 027) | 027 |
-| Clock tree at SS (own report) | (report) | flops within 47.8 ps after the tree, 79.5 ps on the final layout; port registers within 14.4 and 46.7 ps of their mean | 027 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 28 passed (`make signoff` from a clean clone of 4a3dc6d); `--release`: SIGNOFF PASS (29 passed, the record check among them) | PASS, 28 passed (`make base` from a clean clone, then the ECO's stages and `signoff run signoff/rusel_lpd_eco1.toml --record`); `--release`: SIGNOFF PASS (30 passed, the lock and record checks among them) |
+| Sustained ingress | 256 bits a cycle | 256 | 256 (bench of the patched copy) |
+| Flit in to header out | at most 8 cycles | 8 | 8 |
+| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
+| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16; 45,464 placed (sign-off's `placed_cells`, without fill, decap or tap) | 38,206 synthesized (patched copy); 45,647 placed |
+| Setup, extracted | no violation | SS +3.1 ps, TT +150.2 ps, FF +212.0 ps | SS +4.2 ps, TT +149.6 ps, FF +212.0 ps |
+| Hold, extracted | no violation | SS +11.8 ps, TT +13.8 ps, FF +8.6 ps | SS +12.1 ps, TT +13.8 ps, FF +8.6 ps |
+| Port registers | within 47 ps of the mean | 46.2 ps (sign-off's port skew) | 45.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 47.6 ps | 47.6 ps |
+| Slew, capacitance | Liberty and SDC limits | pass | pass |
+| Utilization | 54% final | 54.17% routed, inside 53.5% to 54.5% | 54.23% |
+| Outline | 1.6:1, 31,930 to 32,600 um2 | 226.53 x 141.48 um, 32,049.5 um2 | unchanged |
+| Detailed route | no violation | sign-off 0; the router's last count after the ECO route 592, not in the layout (attempt 1 stopped on DRT-1231) | sign-off 0; the ECO's route and the repair's route each ended at 0 in the router's count on their only attempt |
+| Static IR drop | 2.5% per rail | 1.93% (worst rail) | 1.93% |
+| Power at TT | (report) | 176.7 mW | 176.7 mW |
+| DRC, LVS, gate-level simulation | no marker, match, pass | pass (103,481 markers of stock-block rules not judged) | pass (103,845 markers of stock-block rules not judged) |
+| ECO frozen start and goals | ports, pins, pin order, outline, placement and clock tree kept; goals of the ECO document, section 5 | | kept; 183 cells added (at most 1,372), 0 removed, 0 moved, 596 nets rerouted (at most 696) |
+| Logic patch against the patched netlist | own check, every point proven | | 19,379 of 19,379 points proven |
+| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 16 chains, longest 515 |
+| Scan shift through every chain | own check | pass, 16 chains | pass, 16 chains |
+| No unknown control output after reset | own check | pass | pass |
+| SLVT share | at most 35% of cells | pass, 4.2% | pass, 4.3% |
+| RC correlation | 8% per layer | pass, 6 layers within 8% | pass, 6 layers within 8% |
+| Stage margins | 95% of 1,000 endpoints | placement 121 ps and tree 72 ps (set from run 019) confirmed: 98.6% and 98.5% met, 68.7 and 44.7 ps needed (run 024: 69.2 and 47.9; run 025 as run 027) | not applicable: placement and tree are release 1.0's |
+| Clock tree at SS (own report) | (report) | flops within 47.8 ps after the tree, 79.5 ps on the final layout; port registers within 14.4 and 46.7 ps of their mean | 79.5 ps and 46.6 ps on the final layout |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -75,14 +82,26 @@ documents; no file that the flow, the views or sign-off reads changed.
 The views are built into `build/views` and are not committed; their
 manifest names 4a3dc6d and the final database's checksum.
 
-Release 1.1 is not made. Its open items are listed below.
+**Release 1.1 is commit b604d66**, by run 028 (`runs/028_release_base.rst`):
+`make base NUM_CORES=8` from a clean clone, continued in the same build
+folder after it was cut short (`make final` and `make check-identity`,
+PASS), then the ECO's stages through make (`eco-source` to `eco-summary`),
+`signoff run signoff/rusel_lpd_eco1.toml --record` (SIGNOFF PASS, 28
+passed), `make eco-own-checks` (each check by its target), `make eco-views`
+and `make eco-check-views` (pass), and `--release` (SIGNOFF PASS, 30 passed, the lock and record checks among them). The views are
+built into `build/views_eco1`; their manifest names d9dec58 (the scripts of
+b604d66) and the final database's checksum (ccd86d31...).
+
+Release 1.1's open items are listed below.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Logic patch of the ECO | 18 of 19,379 points unproven against the patched netlist (run 029) | the difference marked endpoints as changed by simulation only and reused a 1.0 net that agreed on every simulated pattern (`runs/029_eco_trial.rst`); the proof is now part of the difference, which fails while a point is unproven, and the same 18 points stayed unproven after two rounds |
-| Release run | run 028 stopped after `make base` | the ECO, its sign-off, the views and the own checks on its layout follow with `make signoff-resume` |
-| Identity on two clean clones | run 028's result to come | a second clean clone in another folder is still to be built; two detailed routes of this block at once exceed the machine's memory |
-| ECO route | 18 markers on M2 when stopped (run 029) | a changed net meeting a held wire, which cannot move; held nets in markers are to be released and routed with the changed nets |
+| Identity on two clean clones | one clone (run 028), identity check PASS | a second clean clone in another folder was not built: release 1.0's database takes about 5 h at 8 threads, and two detailed routes of this block at once exceed the machine's memory |
+| Release run in stages | the ECO's stages of run 028 ran at five commits between ad77f2b and 969a4af | the stages were run as their scripts were fixed; the scripts of each stage did not change after it ran, apart from the repair cells' prefix and the summary (`runs/028_release_base.rst`) |
+| Local check of the ECO's routes | 5 markers in the areas around the new cells that release 1.0 lacks, after each route | the router's checker gives markers that depend on the box it is given (ECO document, section 4.3); they are listed and do not fail the stage; sign-off's routing check counts 0 |
+| Bounds of the ECO's goals | derived from a patch of 144 cells; the present patch has 171 and the route releases nets | measured figures lie inside the bounds (183 cells added, 596 nets rerouted against 696); the derivation was not redone |
+| Port timing of the ECO's layout | not written | `make eco-integration-report` was not run; section 5 of the integration notes holds release 1.0's figures |
+| Bench gaps | not simulated | an APB reset that cuts a `CHECK_CTRL` write short; writes in every APB cycle up to `rx_active` after a link reset (verification plan, section 6.3) |
 
 Release 1.0's open items, with `signoff/pending` empty:
 
@@ -132,7 +151,8 @@ check-identity`, which holds it to run 027's layout), `make eco-source`,
 `make eco-synth`, `make eco-diff`, `make eco-logic`, `make eco-logic-check`,
 `make eco-place`, `make eco-route`, `make eco-repair`, `make eco-finish` and
 `make eco-summary` (the ECO stages of `doc/eco.rst`, `make eco1` for all of
-them), `make eco-own-checks`, `make signoff` (`make base`, then `make
+them), `make eco-own-checks`, `make eco-views`, `make eco-check-views` and
+`make eco-integration-report` (release 1.0's targets on the ECO's layout), `make signoff` (`make base`, then `make
 signoff-resume`: the ECO, sign-off of `signoff/rusel_lpd_eco1.toml` and the
 own checks that apply; a run may break after `make base` with the build
 kept) and `make signoff-base` (release 1.0's own sign-off).
