@@ -608,9 +608,10 @@ program must expect one more bit on it. A load of the longest chain takes
 12.3 Timing and clocks
 ----------------------
 
-The table below compares the figures of the ECO's layout in run 030 with
-release 1.0's in run 027, both from the project's own timing of each
-extracted layout, one corner and mode a session.
+The table below compares the figures of the ECO's layout in run 028, the
+release run of release 1.1, with release 1.0's in run 027. Slacks are the
+project's own timing of each extracted layout, one corner and mode a
+session, and the clock figures are the clock report's.
 
 ==========================================  ============  ============
 Figure                                      Release 1.0   Release 1.1

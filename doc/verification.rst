@@ -711,4 +711,4 @@ is not simulated. Writes after a link reset are placed in the reset and in the
 first APB cycle after it, not in every APB cycle up to ``rx_active``.
 The bench itself was not run on the patched netlist. Sign-off of the ECO's
 layout ran its gate-level simulation of the final netlist and compared that
-netlist with the patched RTL, and both passed in run 030.
+netlist with the patched RTL, and both passed in runs 030 and 028.
