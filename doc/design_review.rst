@@ -109,8 +109,9 @@ No.   Failing case                                  Severity  Fix or reason for 
       do not allow.                                           bounds count the fill that new cells displace.
 17    A write of ``CHECK_CTRL`` 1 us into a 10 us   high      The register rides in the enable word and       ``check_reset``
       link reset waited for the link copy and                 follows every rule of ``OPCODE_EN``: it
-      stalled the APB bus for the rest of the                 completes at once while the link domain
-      reset.                                                  counts as in reset, and the fetch carries it.
+      stalled the APB bus for the rest of the                 completes with one wait state while the link
+      reset.                                                  domain counts as in reset, and the fetch
+                                                              carries it.
 18    A sign-off run from a copied project root     medium    Sign-off runs from the checkout's root. The     CI's lock check under both
       compared the patched ``rtl/`` and ``tb/``               ECO's design description names the patched      configurations
       with the lock.                                          copy under ``build/eco1/src``.

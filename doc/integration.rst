@@ -213,7 +213,8 @@ link resets of 2 to 92 cycles inside APB resets, and made an access in the
 first cycle after each.
 
 A link reset alone runs as below. Cycles are ``link_clk`` cycles counted from
-the rising edge at which ``link_rst_n`` is first seen high.
+the rising edge at which ``link_rst_n`` is first seen high, counting that edge
+as the first.
 
 =====================================  =================================================
 Step                                   Cycles and behaviour
@@ -243,16 +244,17 @@ inside an APB reset of 20 to 32 APB cycles it rose after 336 to 359 cycles.
 While ``rx_active`` is low the link layer sends nothing, and slots that arrive
 are ignored. Until the fetch is done the APB side counts the link domain as
 in reset, so a read of a link-domain register (``ERR_LOG`` and the counters)
-completes with ``apb_pslverr``, and a write of ``OPCODE_EN`` completes at
-once. A drop in flight to ``ERR_STATUS`` at the link reset may be lost.
+completes with ``apb_pslverr``, and a write of ``OPCODE_EN`` or
+``CHECK_CTRL`` completes with one wait state, as a plain access does. A drop in flight to ``ERR_STATUS`` at the link reset may be lost.
 
 An APB reset alone holds ``apb_pready`` and ``apb_irq`` low from the first
 rising edge of ``apb_pclk`` with ``apb_presetn`` low, and returns the APB
 registers to their reset values. Link traffic goes on against the link copy
 of the enables, which is refreshed from the reset value of ``OPCODE_EN``
 (0x7F) after the reset ends and before the first APB access after it
-completes. Drops during the reset, and up to 2 APB cycles and 3 link cycles
-after it, do not set ``ERR_STATUS``.
+completes. Drops during the reset and up to 2 APB cycles after
+``apb_presetn`` rises do not set ``ERR_STATUS``. Drops later than 3 APB cycles
+and 3 link cycles after it do. Between the two, either can happen.
 
 7. Power
 ========

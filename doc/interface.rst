@@ -53,7 +53,10 @@ layer holds 16 header credits and 512 line credits. A header credit is
 returned when its header leaves the header queue for the checks, and a line
 credit when its line has been read for the fabric or skipped for a dropped
 packet. Returns can lag the traffic by any number of cycles, but every credit
-comes back once the fabric has taken every good packet.
+comes back once the fabric has taken every good packet. A credit may be used
+in the cycle in which it is returned. A line's credit may be taken when the
+line's first slot is sent, so a packet's line credits need not all be held
+before its header.
 
 ``rx_active`` is low during a link reset and stays low after it until the tag
 table has been swept and ``OPCODE_EN`` and ``CHECK_CTRL`` have been fetched from the APB domain
@@ -82,7 +85,10 @@ Port                   Dir    Function
 ``alloc_ready`` is a register output. It is low during a link reset and the
 sweep after it, never high in two consecutive cycles, and low while a taken
 allocation waits to be written. The port takes at most one allocation every
-three cycles, or every four when the allocation's bank is busy.
+three cycles, or every four when the allocation's bank is busy. After an
+allocation that is discarded (Section 3.2), the next can be taken two cycles
+later. ``alloc_valid`` may fall, and the offered tag and bytes change, before
+a transfer.
 
 1.4 Fabric (``fab_``)
 ---------------------
@@ -106,7 +112,8 @@ Port                   Dir    Function
 A packet with *d* data slots leaves as ceil(*d*/2) beats. A packet without data
 leaves as one beat with ``fab_keep`` at zero and ``fab_last`` high. The last
 beat of a packet with an odd number of data slots has ``fab_keep`` at 01.
-``fab_data`` bits that ``fab_keep`` does not mark are undefined.
+``fab_data`` bits that ``fab_keep`` does not mark are undefined, and hold
+with the rest of the beat.
 
 1.5 APB (``apb_``)
 ------------------
@@ -309,8 +316,8 @@ link domain as one word, so the rules below hold for each of them alike. A
 write to either completes only once the link copy holds the new value, so
 every header whose first slot reaches ``rx_data`` after the write has
 completed is checked against it. While the APB side counts the link domain as
-in reset (Section 5), the write completes at once, and its value reaches the
-link copy before ``rx_active`` rises. A read of either register returns the APB value. While the link domain
+in reset (Section 5), the write completes with one wait state, as a plain
+access does, and its value reaches the link copy before ``rx_active`` rises. A read of either register returns the APB value. While the link domain
 runs, a read that follows a write waits until the write's value has reached the
 link copy, and while the APB side counts the link domain as in reset, a read
 never waits for it.
@@ -321,15 +328,18 @@ never waits for it.
 Each dropped packet sets the ``ERR_STATUS`` bit of its class within 8 APB
 cycles, however many packets are dropped in between. A write of one to a status
 bit clears it, unless a new drop of that class sets it in the same cycle, which
-wins. ``apb_irq`` is high while ``ERR_STATUS & ERR_MASK`` is not zero, at most
-two APB cycles after the status or the mask changes.
+wins. ``apb_irq`` is high while ``ERR_STATUS & ERR_MASK`` is not zero. It
+follows at most two APB cycles after the write that changes ``ERR_MASK`` or
+clears a status bit completes, or after a drop sets a bit.
 
 ``ERR_LOG`` holds the latest dropped packet: bit 31 is set once any packet has
 been dropped since the link reset, bits 26:24 are its class, bits 23:12 its tag
 and bits 7:0 its opcode.
 
 The counters count packets at their verdict, wrap at 2^32, and clear only on a
-link reset. A read of ``ERR_LOG`` or a counter takes a snapshot from the link
+link reset. Verdicts are taken in arrival order, and a packet is in the
+counters and ``ERR_LOG`` from the third cycle after its header credit
+returns. A read of ``ERR_LOG`` or a counter takes a snapshot from the link
 domain and so has several wait states. The value is the register's value at
 some cycle during the access.
 
@@ -346,25 +356,27 @@ withdraws all credits and frees every tag. ``rx_active``, ``alloc_ready``,
 table in 128 cycles and fetches ``OPCODE_EN`` and ``CHECK_CTRL`` from the APB domain, and then
 raises ``rx_active`` and ``alloc_ready`` together. The link domain's registers
 read as zero after a link reset. The APB side counts the link domain as in
-reset from the start of a link reset until the link domain has fetched
-``OPCODE_EN`` and ``CHECK_CTRL`` after it, a few APB cycles after the reset ends, so that even a
-reset of two cycles is seen. An APB access to a link-domain register in that
-window completes with ``apb_pslverr`` high, and a write of ``OPCODE_EN`` or
-``CHECK_CTRL`` completes at once. Drops that
+reset from at most one link cycle and two APB cycles after ``link_rst_n``
+falls until before ``rx_active`` rises, so that even a reset of two cycles is
+seen. An APB access to a link-domain register in that window completes with
+``apb_pslverr`` high, and a write of ``OPCODE_EN`` or ``CHECK_CTRL`` completes
+with one wait state, as a plain access does. Drops that
 were in flight to ``ERR_STATUS`` at the link reset may be lost.
 
 A link reset alone leaves ``OPCODE_EN`` and ``CHECK_CTRL`` as they are. Their
 link copies are cleared and fetched again with the APB values before
 ``rx_active`` rises, so the first header after the reset is checked against the
-APB values, including those of every write that completed at once.
+APB values, including those of every write that completed in that window.
 
 ``apb_presetn`` low returns the APB registers to their reset values
 (``OPCODE_EN`` to 0x7F, ``CHECK_CTRL`` to 0) and holds ``apb_pready`` and
 ``apb_irq`` low. Link traffic goes on, checked against the link copies. Until
 they are refreshed from the reset values once the APB reset ends, before the
 first APB access after it completes, they hold the values of the last transfer
-that reached them, which can be a write whose access the APB reset cut short. Drops during the APB reset, and up to two APB cycles and three
-link cycles after it, do not set ``ERR_STATUS``.
+that reached them, which can be a write whose access the APB reset cut short.
+Drops during the APB reset and up to two APB cycles after ``apb_presetn``
+rises do not set ``ERR_STATUS``. Drops later than three APB cycles and three
+link cycles after it do. Between the two, either can happen.
 
 6. Ordering where requests meet
 ===============================
@@ -407,7 +419,12 @@ returns header credits at one a cycle. A header that lies in one flit leaves on 
 ``fab_valid`` high) 7 cycles after its first slot is on ``rx_data``. The
 second header of a flit (a header that completes in slot 1 of a flit in which
 another header completed in slot 0, the second slot of a split header
-included), and a two-slot header split across two flits, leave in 8. The bound of 8 holds for every header that meets no bank conflict and no
-fabric stall, whose first payload line is complete in the flit after its last
-header slot or earlier, while the beats offered to the fabric stay within its
-rate of one a cycle, so that no header waits behind another packet's beats.
+included), and a two-slot header split across two flits, leave in 8. These
+figures, and the bound of 8, hold for a header that meets no bank conflict
+and no fabric stall, whose first payload line is complete in the flit after
+its last header slot or earlier, while the headers, passed or dropped, and the
+beats offered to the fabric stay within one a cycle, so that no header waits
+behind another packet. A dropped header takes one egress cycle, as a
+header-only packet does, so a header waits behind dropped headers although no
+beat is offered for them. With one dropped header ahead, a header alone in
+its flit leaves in 8 cycles.

@@ -67,10 +67,12 @@ the next flit, are visible in cycle 8.
 2.2 Latency bound
 -----------------
 
-A header waits in the pipeline only for three reasons: a bank conflict in CHK,
-a full checked-header queue, or a payload line that cannot be read when the
-header is in VER. The first two do not arise without a conflict or a fabric
-stall while the beats offered stay within the egress rate of one a cycle.
+A header waits in the pipeline only for four reasons: a bank conflict in CHK,
+a full checked-header queue, a payload line that cannot be read when the
+header is in VER, or dropped headers ahead of it, each of which takes one
+reader cycle, as a header-only packet does. The first two do not arise
+without a conflict or a fabric stall while the headers, passed or dropped,
+and the beats offered stay within the egress rate of one a cycle.
 
 The payload reader and writer share the two macro pairs. A line from flit *k*
 is written at the end of cycle *k* + 3, and a header whose last slot is in flit
@@ -402,7 +404,8 @@ cycle more than the interface promises. ``alloc_ready`` is low while the skid
 is full and in the cycle after each transfer, so the port takes at most one
 allocation every three cycles with the bank idle and one every four with a
 response in TAG. An allocation whose bank is not below ``TAG_BANKS`` is counted
-and dropped. A response whose bank is not below ``TAG_BANKS`` gets class 5
+and dropped. It never enters the skid, so ``alloc_ready`` rises in the next
+cycle, and the next allocation can be taken two cycles after it. A response whose bank is not below ``TAG_BANKS`` gets class 5
 without a read.
 
 After a link reset the xbar writes zeros to rows 0 to 127 of every bank in the
