@@ -167,9 +167,11 @@ release 1.0's layout does not have. Spacing markers whose only source is one
 net are listed but do not fail the stage. They are notches between the M3
 pads of a VIA23 and a VIA34 on a short stub, which the router does not count
 and which release 1.0's layout carries in the same areas (25 of its 29
-markers there). A marker of one net of any other rule, such as minimum area,
-fails. With one new cell moved by two sites, the check failed on 9 new
-markers (shorts, spacing and minimum area on M1).
+markers there). New markers of the two classes whose presence depends on the
+checker's box (Section 4.3) are listed and do not fail either. Every other
+new marker fails the stage, a marker of one net of any other rule, such as
+minimum area, among them. With one new cell moved by two sites, the check
+failed on 9 new markers (shorts, spacing and minimum area on M1).
 
 The route of the present patch on run 029's placement is summarized in the
 table below.
@@ -239,9 +241,10 @@ between two released nets, and two end-of-line keep-outs on M3 at
 Checked again in square boxes centred on each of them, none appeared with
 sides of 2 or 6 um, and all three did with 12 um. A whole-block run of the
 checker, as sign-off tiles it, took over 32 GB and was stopped by the
-kernel. The markers of the areas are therefore listed and do not fail the
-stage, unless ``ECO_DRC_STRICT`` is set to 1, and sign-off's routing check
-judges the final layout.
+kernel. New markers of these two classes, corner spacing on M2 and
+end-of-line keep-out on M3, are therefore listed and do not fail the stage,
+and sign-off's routing check judges them on the final layout. No other class
+was measured, so a new marker of any other class fails.
 
 5. Bounds
 =========

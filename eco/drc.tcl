@@ -15,10 +15,10 @@
 # a short stub. The router does not count them, and the start carries them
 # in the same areas, so new ones are listed but do not fail the check. Any
 # other marker of one net (minimum area, for one) still fails.
-# The checker's markers depend on the box it is given: a marker found in an
-# area can vanish in a box of a few um around it. New markers therefore fail
-# only with LPD_DRC_STRICT at 1, and are listed otherwise; sign-off's
-# routing check judges the final layout.
+# Two classes depend on the box the checker is given: corner spacing on M2
+# and end-of-line keep-out on M3 appeared in 12 um boxes around run 030's
+# markers and not in 2 or 6 um boxes. New markers of those classes are
+# listed and do not fail; every other new marker fails.
 
 foreach name {LPD_DRC_ODB LPD_DRC_AREAS LPD_DRC_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -133,16 +133,20 @@ if {[info exists ::env(LPD_DRC_AGAINST)] && $::env(LPD_DRC_AGAINST) ne ""} {
     close $in
     set new {}
     set own {}
+    set boxed {}
     foreach marker $other {
         if {$marker eq "" || [lsearch -exact $all $marker] >= 0} continue
         if {[string match "* (one net)" $marker]} {
             lappend own $marker
+        } elseif {[string match "*Corner*Spacing M2 *" $marker] || [string match "Lef58EolKeepOut M3 *" $marker]} {
+            lappend boxed $marker
         } else {
             lappend new $marker
         }
     }
     foreach marker $own { puts "eco_drc: new marker of one net: $marker" }
+    foreach marker $boxed { puts "eco_drc: new marker of a box-dependent class: $marker" }
     foreach marker $new { puts "eco_drc: new marker: $marker" }
-    puts "eco_drc: [llength $other] markers in the ECO's layout, [llength $all] in the start's, [llength $new] new, [llength $own] new of one net"
-    if {[llength $new] && [info exists ::env(LPD_DRC_STRICT)] && $::env(LPD_DRC_STRICT) eq "1"} { exit 1 }
+    puts "eco_drc: [llength $other] markers in the ECO's layout, [llength $all] in the start's, [llength $new] new, [llength $own] new of one net, [llength $boxed] new of a box-dependent class"
+    if {[llength $new]} { exit 1 }
 }

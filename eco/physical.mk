@@ -33,11 +33,11 @@ endef
 # ---------------------------------------------------------------- local check
 # The router's checker runs over the areas around the cells that the start
 # lacks, on the ECO's layout and on the start's, and lists the markers that
-# the start lacks. They fail the stage only with ECO_DRC_STRICT at 1, since
-# the checker's findings depend on the box it is given (ECO document,
-# section 4.3). A check that does not finish always fails.
+# the start lacks. A new marker fails the stage, except spacing markers of
+# one net and the two classes that depend on the checker's box (ECO
+# document, section 4.3), which are listed. A check that does not finish
+# always fails.
 # $(1) database, $(2) log and file stem
-ECO_DRC_STRICT ?= 0
 
 define eco_drc
 	$(ROUTE_WRAP) env LPD_DRC_ODB=$(1) LPD_DRC_REFERENCE=$(BASE_RESULTS)/6_final.odb \
@@ -45,7 +45,7 @@ define eco_drc
 	  openroad -no_splash -threads $(ECO_THREADS) -exit $(PROJECT)/eco/drc.tcl > $(ECO_LOGS)/$(2)_eco.log 2>&1 \
 	  || { echo "local check: FAILED, see $(ECO_LOGS)/$(2)_eco.log"; tail -3 $(ECO_LOGS)/$(2)_eco.log; exit 1; }
 	$(ROUTE_WRAP) env LPD_DRC_ODB=$(BASE_RESULTS)/6_final.odb LPD_DRC_AREAS=$(ECO_DIR)/$(2)_areas.txt \
-	  LPD_DRC_OUT=$(ECO_DIR)/$(2)_start.txt LPD_DRC_AGAINST=$(ECO_DIR)/$(2)_eco.txt LPD_DRC_STRICT=$(ECO_DRC_STRICT) \
+	  LPD_DRC_OUT=$(ECO_DIR)/$(2)_start.txt LPD_DRC_AGAINST=$(ECO_DIR)/$(2)_eco.txt \
 	  openroad -no_splash -threads $(ECO_THREADS) -exit $(PROJECT)/eco/drc.tcl > $(ECO_LOGS)/$(2)_start.log 2>&1; \
 	  status=$$?; grep -q '^eco_drc: .* markers in the ECO' $(ECO_LOGS)/$(2)_start.log || status=1; \
 	  grep -h '^eco_drc' $(ECO_LOGS)/$(2)_eco.log $(ECO_LOGS)/$(2)_start.log; \

@@ -127,7 +127,14 @@ the repair:
 
 Both routes ended at 0 in the router's count on their only attempt. Their
 local checks each listed 5 markers that release 1.0's layout lacks in the
-same areas, which do not fail the stage (ECO document, section 4.3).
+same areas, and at the scripts of this run no new marker failed the stage.
+The five were not classified by rule and layer. Their marker files were in
+the run's build folder, which was not kept, so it is not known whether they
+all fall in the classes that the local check now lists without failing
+(spacing of one net, corner spacing on M2, end-of-line keep-out on M3; ECO
+document, sections 4.1 and 4.3). The check as it now stands would fail the
+stage on a marker of any other class. Sign-off's routing check counts 0 on
+the final layout, and LVS passes.
 ``eco-summary`` failed first on 245 rerouted nets whose pins equal the
 start's: the nets that the routes released, and six that were routed while
 new loads hung on them, which the repair's buffers took off again. The
