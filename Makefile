@@ -191,14 +191,10 @@ ci:
 	[ $$function -eq 0 ] && [ $$flow -eq 0 ]
 
 # ---------------------------------------------------------------- function
-# The testbench on the RTL, coverage and mutants, each in its own folder,
-# for release 1.0 and for the patched copy of release 1.1.
+# The testbench on the RTL, coverage and mutants, each in its own folder.
 function:
 	signoff run signoff/rusel_lpd.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench
 	signoff run signoff/rusel_lpd.toml --only coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/rusel_lpd_eco1.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/eco1_bench
-	signoff run signoff/rusel_lpd_eco1.toml --only coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/eco1_mutants
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, both netlists, pin order, SPEF per extraction corner, Liberty per
@@ -318,129 +314,16 @@ ci-place: floorplan
 clean-flow:
 	rm -rf $(WORK_HOME) $(TECH_DIR)
 
-# ---------------------------------------------------------------- release 1.0 database
-# Release 1.1 is an ECO on release 1.0's final layout, so make rebuilds that
-# layout with 1.0's scripts and holds it to run 027's: a DEF of the database,
-# each section sorted, against the digest in runs/027_layout.digest.
-IDENTITY := $(BUILD)/checks/identity
-
-.PHONY: base check-identity
-base:
-	$(MAKE) clean-flow
-	$(MAKE) final
-	$(MAKE) check-identity
-
-check-identity:
-	mkdir -p $(IDENTITY)
-	rm -f $(IDENTITY)/6_final.def
-	LPD_ODB=$(RESULTS)/6_final.odb LPD_DEF=$(IDENTITY)/6_final.def \
-	  openroad -no_splash -exit -log $(IDENTITY)/write_def.log scripts/layout_digest.tcl > /dev/null
-	status=0; \
-	python3 scripts/layout_digest.py $(IDENTITY)/6_final.def --against runs/027_layout.digest \
-	  > $(IDENTITY)/report.txt || status=1; \
-	cat $(IDENTITY)/report.txt; exit $$status
-
-# ---------------------------------------------------------------- release 1.1 ECO
-# The functional ECO of release 1.1 on release 1.0's final layout. BASE_RESULTS
-# names the folder that holds 1.0's final database.
-ECO_DIR      := $(BUILD)/eco1
-ECO_SRC      := $(ECO_DIR)/src
-BASE_RESULTS ?= $(RESULTS)
-
-include eco/logic.mk
-include eco/physical.mk
-
-# ---------------------------------------------------------------- release 1.1 own checks
-# The project's own checks that apply to the ECO's layout, and the clock
-# report on 1.0's final layout and on the ECO's. Stage margins do not apply,
-# since placement and the clock tree are 1.0's, and the cell count is
-# 1.0's synthesis.
-ECO_CHECKS  := $(BUILD)/checks/eco1
-ECO_FINAL    = $(ECO_RESULTS)/6_final.odb
-ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-slvt-share eco-check-floorplan eco-rc-correlation eco-clock-report
-
-.PHONY: eco1 eco-own-checks $(ECO_OWN_CHECKS)
-eco1: eco-synth eco-diff eco-logic eco-logic-check eco-place eco-route eco-repair eco-finish eco-summary
-
-eco-own-checks:
-	@failed=""; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "eco-own-checks: PASS"
-
-eco-scan-shift:
-	sh scripts/scan_shift.sh $(ECO_FINAL) $(ECO_DIR)/scan_chains.tsv $(ECO_CHECKS)/scan
-
-eco-reset-x: eco-source
-	sh scripts/reset_x.sh $(ECO_CHECKS)/reset eco/design.json
-
-eco-slvt-share:
-	LPD_ODB=$(ECO_FINAL) openroad -no_splash -exit scripts/slvt_share.tcl
-
-eco-check-floorplan:
-	LPD_ODB=$(ECO_FINAL) LPD_CHAINS=$(ECO_DIR)/scan_chains.tsv \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl
-
-eco-rc-correlation:
-	LPD_ODB=$(ECO_FINAL) LPD_SET_RC=$(TECH_DIR)/set_rc.tcl LPD_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  openroad -no_splash -threads 4 -exit scripts/rc_correlation.tcl
-
-eco-clock-report:
-	mkdir -p $(ECO_CHECKS)/clock
-	status=0; \
-	for side in base eco1; do \
-	  if [ $$side = base ]; then results=$(BASE_RESULTS); else results=$(ECO_RESULTS); fi; \
-	  LPD_STAGE=final LPD_RESULTS=$$results LPD_SET_RC=$(TECH_DIR)/set_rc.tcl LPD_REPORT=$(ECO_CHECKS)/clock/$$side.txt \
-	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit -log $(ECO_CHECKS)/clock/$$side.log \
-	    scripts/clock_report.tcl > /dev/null || status=1; \
-	  echo "$$side:"; grep -E '^(CLOCK|clock_report)' $(ECO_CHECKS)/clock/$$side.log; \
-	done; \
-	exit $$status
-
-# ---------------------------------------------------------------- release 1.1 hand-off
-# The views, their check and the integration figures of the ECO's final
-# layout, by the targets of release 1.0 in folders of their own.
-.PHONY: eco-views eco-check-views eco-integration-report
-eco-views:
-	$(MAKE) --no-print-directory views VIEW_ODB=$(ECO_FINAL) VIEW_GDS=$(ECO_RESULTS)/6_final.gds VIEWS=$(BUILD)/views_eco1
-
-eco-check-views:
-	$(MAKE) --no-print-directory check-views VIEW_ODB=$(ECO_FINAL) VIEWS=$(BUILD)/views_eco1 VIEW_CHECKS=$(BUILD)/checks/views_eco1
-
-eco-integration-report:
-	$(MAKE) --no-print-directory integration-report INTEGRATION=$(BUILD)/integration_eco1 \
-	  INTEGRATION_ODB=$(ECO_FINAL) INTEGRATION_SPEF=$(ECO_SIGNOFF_OUT)/parasitics
-
 # ---------------------------------------------------------------- sign-off
-# Release 1.1 from a clean build: release 1.0's database and its identity
-# check (make base), the ECO, every sign-off check of the ECO's layout in
-# both modes with its figures recorded in runs/signoff.csv, and the own checks
-# that apply. Every part runs even if one before it fails. signoff-resume goes
-# on from the stages already built, so a run may stop after make base and go
-# on later with the build kept. signoff-base is release 1.0's own sign-off,
-# outside this run.
-SIGNOFF_OUT     := $(BUILD)/signoff/rusel_lpd
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/rusel_lpd_eco1
+# The whole flow to GDS, then every sign-off check in both modes with its
+# figures recorded in runs/signoff.csv and the own checks, each of which runs
+# even if the one before it fails. Release 1.1's functional ECO on release
+# 1.0's layout (eco/ and signoff/rusel_lpd_eco1.toml) is not part of this
+# build; it runs at commit 04e989b, whose rtl/ and tb/ are release 1.0's.
+SIGNOFF_OUT := $(BUILD)/signoff/rusel_lpd
 
-.PHONY: signoff signoff-resume signoff-base
+.PHONY: signoff
 signoff:
-	status=0; \
-	$(MAKE) base || status=1; \
-	$(MAKE) signoff-resume || status=1; \
-	exit $$status
-
-signoff-resume:
-	status=0; \
-	$(MAKE) final || status=1; \
-	$(MAKE) check-identity || status=1; \
-	$(MAKE) eco1 || status=1; \
-	signoff run signoff/rusel_lpd_eco1.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) --record || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	exit $$status
-
-signoff-base:
 	$(MAKE) final
 	status=0; \
 	signoff run signoff/rusel_lpd.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record || status=1; \

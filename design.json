@@ -43,7 +43,9 @@
       "+test=backpressure",
       "+test=link_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=sparse",
+      "+test=check_reset"
     ]
   },
   "spec": "doc/spec.rst",

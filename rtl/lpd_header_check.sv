@@ -16,6 +16,7 @@ module lpd_header_check
 
   // lpd_regs
   input  logic [OPCODE_COUNT-1:0]  opcode_enable,
+  input  logic                     wr_part_sparse,
 
   // lpd_tag_xbar
   input  logic [1:0]               issue,
@@ -88,7 +89,8 @@ module lpd_header_check
     return enables == (from_low & from_high);
   endfunction
 
-  function automatic entry_t checked(header_t header, logic [2:0] response, logic [OPCODE_COUNT-1:0] enable);
+  function automatic entry_t checked(header_t header, logic [2:0] response, logic [OPCODE_COUNT-1:0] enable,
+                                     logic sparse);
     entry_t       entry;
     logic [7:0]   opcode;
     logic [8:0]   length;
@@ -121,9 +123,10 @@ module lpd_header_check
       default:        align_fail = 1'b0;
     endcase
 
-    // Class 4: an aligned ATOMIC must enable exactly its own bytes
+    // Class 4: an aligned ATOMIC must enable exactly its own bytes, and a
+    // sparse WR_PART only the right number of bytes
     case (opcode)
-      OP_WR_PART:     enable_fail = !enable_run(enables) || (enable_count(enables) != length[4:0]);
+      OP_WR_PART:     enable_fail = (!enable_run(enables) && !sparse) || (enable_count(enables) != length[4:0]);
       OP_ATOMIC:      enable_fail = enables != atomic_enables;
       default:        enable_fail = 1'b0;
     endcase
@@ -193,8 +196,8 @@ module lpd_header_check
   // ==========================================================================
   // Queue input
   // ==========================================================================
-  assign incoming[0] = checked(dec_header[0], dec_response[0], opcode_enable);
-  assign incoming[1] = checked(dec_header[1], dec_response[1], opcode_enable);
+  assign incoming[0] = checked(dec_header[0], dec_response[0], opcode_enable, wr_part_sparse);
+  assign incoming[1] = checked(dec_header[1], dec_response[1], opcode_enable, wr_part_sparse);
 
   // ==========================================================================
   // Two oldest headers, passed through when the heads are empty

@@ -23,6 +23,7 @@ module lpd_regs
   input  logic [31:0]             apb_pwdata,
   // link units
   output logic [OPCODE_COUNT-1:0] opcode_enable,
+  output logic                    wr_part_sparse,
   output logic                    enables_ready,
   // APB
   output logic [31:0]             apb_prdata,
@@ -37,6 +38,9 @@ module lpd_regs
   localparam logic [2:0] INDEX_OPCODE_EN   = 3'd1;
   localparam logic [2:0] INDEX_ERR_STATUS  = 3'd2;
   localparam logic [2:0] INDEX_ERR_MASK    = 3'd3;
+
+  // CHECK_CTRL at 0x020, the one register above the first eight words
+  localparam logic [11:2] WORD_CHECK_CTRL  = 10'h008;
 
   localparam logic [1:0] SELECT_ERR_LOG     = 2'd0;
   localparam logic [1:0] SELECT_PKT_PASS    = 2'd1;
@@ -56,7 +60,7 @@ module lpd_regs
   logic                    enable_busy;
   logic                    enable_done;
   logic                    enable_valid;
-  logic [OPCODE_COUNT-1:0] enable_word;
+  logic [OPCODE_COUNT:0]   enable_word;
   logic                    request_start;
   logic                    request_busy;
   logic                    request_valid;
@@ -113,17 +117,21 @@ module lpd_regs
   logic [2:0]              access_index;
   logic [1:0]              apb_select;
   logic                    access_in_map;
+  logic                    access_control;
   logic                    access_link;
   logic                    access_writable;
   logic                    access_error;
   logic                    access_write;
   logic                    enable_write;
+  logic                    control_write;
+  logic                    copy_write;
   logic                    enables_settled;
   logic                    respond;
   logic                    respond_error;
   logic [31:0]             read_value;
   logic [31:0]             response_data;
   logic [OPCODE_COUNT-1:0] opcode_en;
+  logic                    check_ctrl;
   logic [CLASS_COUNT-1:0]  err_status;
   logic [CLASS_COUNT-1:0]  err_mask;
   logic [CLASS_COUNT-1:0]  status_clear;
@@ -293,15 +301,18 @@ module lpd_regs
   // ==========================================================================
   assign enable_start = enable_dirty;
 
+  // CHECK_CTRL rides in the top bit of the enable word, so it follows every
+  // rule of OPCODE_EN: the fetch, the refresh after an APB reset and the
+  // completion of a write.
   lpd_handshake #(
-    .WIDTH (OPCODE_COUNT)
+    .WIDTH (OPCODE_COUNT + 1)
   ) u_enable (
     .source_clk           (apb_pclk),
     .source_reset_n       (apb_reset_n),
     .destination_clk      (link_clk),
     .destination_reset_n  (link_reset_n),
     .source_start         (enable_start),
-    .source_data          (opcode_en),
+    .source_data          ({check_ctrl, opcode_en}),
     .destination_in_reset (link_down_apb),
     .source_busy          (enable_busy),
     .source_done          (enable_done),
@@ -314,7 +325,13 @@ module lpd_regs
     if (!link_reset_n)
       opcode_enable <= '0;
     else if (enable_valid)
-      opcode_enable <= enable_word;
+      opcode_enable <= enable_word[OPCODE_COUNT-1:0];
+
+  always_ff @(posedge link_clk)
+    if (!link_reset_n)
+      wr_part_sparse <= 1'b0;
+    else if (enable_valid)
+      wr_part_sparse <= enable_word[OPCODE_COUNT];
 
   // The APB side starts no word while it sees the link side down, so a word
   // that arrives after the fetch has been taken was sent after every write
@@ -416,33 +433,47 @@ module lpd_regs
   assign access_start    = (access_state == ACCESS_IDLE) && psel_q && (!penable_q || !access_served);
   assign access_index    = paddr_q[4:2];
   assign apb_select      = paddr_q[3:2];
-  assign access_in_map   = (paddr_q[11:5] == '0);
+  assign access_control  = (paddr_q == WORD_CHECK_CTRL);
+  assign access_in_map   = (paddr_q[11:5] == '0) || access_control;
   assign access_link     = access_index[2];
   assign access_writable = (access_index == INDEX_OPCODE_EN)
                         || (access_index == INDEX_ERR_STATUS)
-                        || (access_index == INDEX_ERR_MASK);
+                        || (access_index == INDEX_ERR_MASK)
+                        || access_control;
   assign access_error    = !access_in_map
                         || (pwrite_q && !access_writable)
                         || (access_link && link_down_apb);
   assign access_write    = access_start && !access_error && pwrite_q;
   assign enable_write    = access_write && (access_index == INDEX_OPCODE_EN);
+  assign control_write   = access_write && access_control;
+  assign copy_write      = enable_write || control_write;
 
   // link copy settled or fetched later
   assign enables_settled = !enable_stale || link_down_apb;
 
   // APB register read
   always_comb
-    case (apb_select)
-      INDEX_ID[1:0]:         read_value = BLOCK_ID;
-      INDEX_OPCODE_EN[1:0]:  read_value = 32'(opcode_en);
-      INDEX_ERR_STATUS[1:0]: read_value = 32'(err_status);
-      INDEX_ERR_MASK[1:0]:   read_value = 32'(err_mask);
-    endcase
+    if (access_control)
+      read_value = 32'(check_ctrl);
+    else
+      case (apb_select)
+        INDEX_ID[1:0]:         read_value = BLOCK_ID;
+        INDEX_OPCODE_EN[1:0]:  read_value = 32'(opcode_en);
+        INDEX_ERR_STATUS[1:0]: read_value = 32'(err_status);
+        INDEX_ERR_MASK[1:0]:   read_value = 32'(err_mask);
+      endcase
 
   // ==========================================================================
   // Access control
   // ==========================================================================
-  assign request_start  = (access_state == ACCESS_SNAPSHOT) && !request_sent && !request_busy;
+  // Every access, an access that fails among them, completes only once the
+  // link copy is settled: an access that finds it stale waits in
+  // ACCESS_SETTLE, and a snapshot read sends its request only once it is
+  // settled. The link copy goes stale only after an APB reset or a write of
+  // OPCODE_EN or CHECK_CTRL, and only such a write makes it stale again, so
+  // it stays settled from the request to the response.
+  assign request_start  = (access_state == ACCESS_SNAPSHOT) && !request_sent && !request_busy
+                       && enables_settled;
 
   always_comb begin
     respond       = 1'b0;
@@ -450,9 +481,9 @@ module lpd_regs
     response_data = 32'd0;
     if (access_state == ACCESS_IDLE) begin
       if (access_start && access_error) begin
-        respond       = 1'b1;
+        respond       = enables_settled;
         respond_error = 1'b1;
-      end else if (access_start && enable_write) begin
+      end else if (access_start && copy_write) begin
         respond       = link_down_apb;
       end else if (access_start && !access_link && enables_settled) begin
         respond       = 1'b1;
@@ -461,7 +492,8 @@ module lpd_regs
     end else if (access_state == ACCESS_SETTLE) begin
       if (enables_settled) begin
         respond       = 1'b1;
-        response_data = pwrite_q ? 32'd0 : read_value;
+        respond_error = access_error;
+        response_data = (pwrite_q || access_error) ? 32'd0 : read_value;
       end
     end else if (link_down_apb) begin
       respond       = 1'b1;
@@ -478,7 +510,7 @@ module lpd_regs
       access_state <= ACCESS_IDLE;
     else if (respond)
       access_state <= ACCESS_IDLE;
-    else if (access_start && access_link)
+    else if (access_start && access_link && !access_error)
       access_state <= ACCESS_SNAPSHOT;
     else if (access_start)
       access_state <= ACCESS_SETTLE;
@@ -507,6 +539,12 @@ module lpd_regs
       opcode_en <= '1;
     else if (enable_write)
       opcode_en <= pwdata_q[OPCODE_COUNT-1:0];
+
+  always_ff @(posedge apb_pclk)
+    if (!apb_reset_n)
+      check_ctrl <= 1'b0;
+    else if (control_write)
+      check_ctrl <= pwdata_q[0];
 
   always_ff @(posedge apb_pclk)
     if (!apb_reset_n)
@@ -539,7 +577,7 @@ module lpd_regs
   always_ff @(posedge apb_pclk)
     if (!apb_reset_n)
       enable_dirty <= 1'b1;
-    else if (enable_write)
+    else if (copy_write)
       enable_dirty <= 1'b1;
     else if (event_valid && event_word[CLASS_COUNT])
       enable_dirty <= 1'b1;
@@ -550,7 +588,7 @@ module lpd_regs
   always_ff @(posedge apb_pclk)
     if (!apb_reset_n)
       enable_stale <= 1'b1;
-    else if (enable_write)
+    else if (copy_write)
       enable_stale <= 1'b1;
     else if (enable_done && !enable_dirty)
       enable_stale <= 1'b0;

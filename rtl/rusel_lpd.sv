@@ -100,6 +100,7 @@ module rusel_lpd #(
 
   // lpd_regs to the link units
   logic [OPCODE_COUNT-1:0] opcode_enable;
+  logic                    wr_part_sparse;
   logic                    enables_ready;
 
   // ==========================================================================
@@ -159,6 +160,7 @@ module rusel_lpd #(
     .dec_header           (dec_header),
     .dec_response         (dec_response),
     .opcode_enable        (opcode_enable),
+    .wr_part_sparse       (wr_part_sparse),
     .issue                (issue),
     .check_valid          (check_valid),
     .check_header         (check_header),
@@ -274,6 +276,7 @@ module rusel_lpd #(
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata),
     .opcode_enable  (opcode_enable),
+    .wr_part_sparse (wr_part_sparse),
     .enables_ready  (enables_ready),
     .apb_prdata     (apb_prdata),
     .apb_pready     (apb_pready),

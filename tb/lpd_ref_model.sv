@@ -27,6 +27,7 @@ package lpd_ref_model;
   localparam logic [11:0] REG_PKT_PASS    = 12'h014;
   localparam logic [11:0] REG_PKT_DROP    = 12'h018;
   localparam logic [11:0] REG_ALLOC_COUNT = 12'h01C;
+  localparam logic [11:0] REG_CHECK_CTRL  = 12'h020;
 
   // ==========================================================================
   // Framing
@@ -113,7 +114,7 @@ package lpd_ref_model;
   // Field checks, classes 1 to 4
   // ==========================================================================
   function automatic logic [2:0] field_class(logic [127:0] first, logic [127:0] second,
-                                             logic [6:0] enable);
+                                             logic [6:0] enable, logic sparse);
     logic [7:0]  opcode;
     int          length;
     logic [3:0]  low_address;
@@ -164,7 +165,7 @@ package lpd_ref_model;
       while (!enables[lowest])
         lowest++;
       run = enables >> lowest;
-      if ((run & (run + 16'd1)) != 16'd0)
+      if ((run & (run + 16'd1)) != 16'd0 && !(sparse && opcode == OP_WR_PART))
         return ERR_BYTE_ENABLE;
       count = $countones(enables);
       if (count != length)
@@ -216,9 +217,9 @@ package lpd_ref_model;
 
   // Full verdict of a header, with the tag entry updated when it passes
   function automatic logic [2:0] packet_verdict(logic [127:0] first, logic [127:0] second,
-                                                logic [6:0] enable);
+                                                logic [6:0] enable, logic sparse);
     logic [2:0] verdict;
-    verdict = field_class(first, second, enable);
+    verdict = field_class(first, second, enable, sparse);
     if (verdict == ERR_NONE && is_response(first[7:0])) begin
       verdict = tag_check(first[19:8], int'(first[44:32]), int'(first[28:20]));
       if (verdict == ERR_NONE)
@@ -229,9 +230,9 @@ package lpd_ref_model;
 
   // Same verdict without touching the table
   function automatic logic [2:0] packet_peek(logic [127:0] first, logic [127:0] second,
-                                             logic [6:0] enable);
+                                             logic [6:0] enable, logic sparse);
     logic [2:0] verdict;
-    verdict = field_class(first, second, enable);
+    verdict = field_class(first, second, enable, sparse);
     if (verdict == ERR_NONE && is_response(first[7:0]))
       verdict = tag_check(first[19:8], int'(first[44:32]), int'(first[28:20]));
     return verdict;
@@ -436,6 +437,59 @@ package lpd_ref_model;
     c = int'(verdict_class[number]);
     drop_list[c][drop_count[c]] = number;
     drop_count[c]++;
+  endfunction
+
+  // A request checked during a register write may take either verdict. Once
+  // the fabric has shown which, the counts, logs and drop lists after it are
+  // corrected.
+  function automatic void verdict_revise(int number, logic [2:0] verdict, logic [127:0] first);
+    logic [2:0] previous;
+    int         c;
+    int         k;
+    previous = verdict_class[number];
+    if (verdict == previous || number < epoch_first)
+      return;
+    verdict_class[number] = verdict;
+
+    // counts
+    for (int n = number; n < packet_count; n++) begin
+      if (verdict == ERR_NONE) begin
+        pass_after[n]++;
+        drop_after[n]--;
+      end else if (previous == ERR_NONE) begin
+        pass_after[n]--;
+        drop_after[n]++;
+      end
+    end
+    pass_total = pass_after[packet_count-1];
+    drop_total = drop_after[packet_count-1];
+
+    // error log up to the next drop
+    log_after[number] = (verdict == ERR_NONE) ? log_at(number) : log_word(verdict, first);
+    for (int n = number + 1; n < packet_count && verdict_class[n] == ERR_NONE; n++)
+      log_after[n] = log_after[number];
+    log_value = log_after[packet_count-1];
+
+    // drop lists, kept in packet order
+    if (previous != ERR_NONE) begin
+      c = int'(previous);
+      k = 0;
+      while (drop_list[c][k] != number)
+        k++;
+      for (int j = k; j < drop_count[c] - 1; j++)
+        drop_list[c][j] = drop_list[c][j+1];
+      drop_count[c]--;
+    end
+    if (verdict != ERR_NONE) begin
+      c = int'(verdict);
+      k = drop_count[c];
+      while (k > 0 && drop_list[c][k-1] > number) begin
+        drop_list[c][k] = drop_list[c][k-1];
+        k--;
+      end
+      drop_list[c][k] = number;
+      drop_count[c]++;
+    end
   endfunction
 
   function automatic int clear_open(logic [6:0] mask, real start, logic reset);

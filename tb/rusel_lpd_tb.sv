@@ -206,6 +206,7 @@ module rusel_lpd_tb;
   int           pk_cycle        [GEN_MAX];
   int           pk_nominal      [GEN_MAX];
   logic [2:0]   pk_verdict      [GEN_MAX];
+  logic [2:0]   pk_other        [GEN_MAX];   // verdict under the value being written
   logic         pk_missed       [GEN_MAX];
   int           pk_case         [GEN_MAX];   // model case, -1 for none
   int           pk_ready_phase  [GEN_MAX];   // alloc_ready needed in the start cycle, -1 any
@@ -259,6 +260,7 @@ module rusel_lpd_tb;
     pk_cycle[g]        = -1;
     pk_nominal[g]      = 0;
     pk_verdict[g]      = 3'd0;
+    pk_other[g]        = 3'd0;
     pk_missed[g]       = 1'b0;
     pk_case[g]         = -1;
     pk_ready_phase[g]  = -1;
@@ -298,6 +300,31 @@ module rusel_lpd_tb;
     start        = random_range(0, 16 - length);
     return packet_new(OP_WR_PART, random_tag(), length, address, 16'(random32()),
                       byte_run(start, length), 8'(random32()));
+  endfunction
+
+  // Enables of count bytes that are not one run
+  function automatic logic [15:0] sparse_enables(int count);
+    logic [15:0] enables;
+    logic [15:0] run;
+    int          lowest;
+    do begin
+      enables = 16'd0;
+      while ($countones(enables) < count)
+        enables[random_range(0, 15)] = 1'b1;
+      lowest = 0;
+      while (!enables[lowest])
+        lowest++;
+      run = enables >> lowest;
+    end while ((run & (run + 16'd1)) == 16'd0);
+    return enables;
+  endfunction
+
+  function automatic int sparse_write(int length);
+    logic [47:0] address;
+    address      = random_address();
+    address[3:0] = 4'd0;
+    return packet_new(OP_WR_PART, random_tag(), length, address, 16'(random32()),
+                      sparse_enables(length), 8'(random32()));
   endfunction
 
   function automatic int atomic_request(int length);
@@ -524,6 +551,7 @@ module rusel_lpd_tb;
   int          open_target;
   int          bytes_max;
   int          early_permille;
+  int          sparse_permille;
   int          generated_slots;
   int          generated_beats;
 
@@ -566,6 +594,14 @@ module rusel_lpd_tb;
   logic [6:0] link_enable;
   logic [6:0] enable_next;
   logic [6:0] enable_alt;
+  logic       link_sparse;
+  logic       sparse_next;
+  logic       sparse_alt;
+  logic       write_pending;
+  logic [6:0] pending_enable;
+  logic       pending_sparse;
+  int         either_total;
+  int         either_passed;
   real  enable_switch_time;
   real  enable_uncertain_from;
   logic latency_mode;
@@ -615,6 +651,7 @@ module rusel_lpd_tb;
   real         rq_end     [REQUEST_MAX];
   int          rq_kind    [REQUEST_MAX];
   int          rq_clear   [REQUEST_MAX];
+  int          rq_waits   [REQUEST_MAX];
   int          rq_total;
   int          apb_queue [$];
 
@@ -628,6 +665,7 @@ module rusel_lpd_tb;
   logic       apb_poke;
   logic       apb_refresh_pending;
   logic [6:0] apb_enable;
+  logic       apb_sparse;
   logic [6:0] apb_mask;
   real        mask_known_from;
   real        irq_check_from;
@@ -776,6 +814,7 @@ module rusel_lpd_tb;
       epoch_credits    = 0;
       active_rise_time = link_now;
       link_enable      = apb_enable;
+      link_sparse      = apb_sparse;
       $display("cycle %0d: rx_active rose %0d cycles after the link reset", cycle, cycle - release_cycle);
     end
     if (!rx_active && previous_active)
@@ -817,6 +856,21 @@ module rusel_lpd_tb;
   // ==========================================================================
   // Fabric monitor and scoreboard
   // ==========================================================================
+  // A request checked during a register write, once the fabric has shown
+  // which verdict it took
+  function automatic void either_settle(int g, logic passed);
+    logic [2:0] verdict;
+    if (pk_other[g] == pk_verdict[g])
+      return;
+    verdict = passed ? ERR_NONE : ((pk_verdict[g] != ERR_NONE) ? pk_verdict[g] : pk_other[g]);
+    verdict_revise(pk_number[g], verdict, pk_first[g]);
+    class_total[pk_verdict[g]]--;
+    class_total[verdict]++;
+    pk_verdict[g] = verdict;
+    pk_other[g]   = verdict;
+    either_passed += int'(passed);
+  endfunction
+
   task automatic check_beat(logic taken);
     int          g;
     int          found;
@@ -828,9 +882,12 @@ module rusel_lpd_tb;
     logic [127:0] high_expected;
 
     // case packets whose outcome the specification leaves open
-    while (fab_beat == 0 && fabric_queue.size() > 0 && pk_case[fabric_queue[0]] >= 0 &&
-           fab_header != pk_header[fabric_queue[0]])
-      void'(fabric_queue.pop_front());
+    while (fab_beat == 0 && fabric_queue.size() > 0 &&
+           (pk_case[fabric_queue[0]] >= 0 || pk_other[fabric_queue[0]] != pk_verdict[fabric_queue[0]]) &&
+           fab_header != pk_header[fabric_queue[0]]) begin
+      g = fabric_queue.pop_front();
+      either_settle(g, 1'b0);
+    end
     if (fabric_queue.size() == 0) begin
       mismatch($sformatf("beat with no good packet outstanding, header %h", fab_header));
       return;
@@ -838,6 +895,7 @@ module rusel_lpd_tb;
     g = fabric_queue[0];
     if (pk_case[g] >= 0)
       pk_seen[g] = 1'b1;
+    either_settle(g, 1'b1);
 
     // order and lost packets
     if (fab_header != pk_header[g]) begin
@@ -1023,6 +1081,21 @@ module rusel_lpd_tb;
     return (slot == 1 && flit_completions > 0) ? 8 : 7;
   endfunction
 
+  // During a write of OPCODE_EN or CHECK_CTRL a header may be checked against
+  // either value. The fabric tells the two apart only for a request that
+  // passes under one of them, so any other difference waits for the write.
+  function automatic logic either_hidden(int g);
+    logic [2:0] now_class;
+    logic [2:0] new_class;
+    if (!write_pending)
+      return 1'b0;
+    now_class = packet_peek(pk_first[g], pk_second[g], link_enable, link_sparse);
+    new_class = packet_peek(pk_first[g], pk_second[g], pending_enable, pending_sparse);
+    if (now_class == new_class)
+      return 1'b0;
+    return is_response(pk_first[g][7:0]) || (now_class != ERR_NONE && new_class != ERR_NONE);
+  endfunction
+
   function automatic logic can_start(int g, int slot);
     int a;
     int target;
@@ -1060,10 +1133,13 @@ module rusel_lpd_tb;
       return 1'b0;
     end
     if (enable_uncertain() &&
-        packet_peek(pk_first[g], pk_second[g], link_enable) != packet_peek(pk_first[g], pk_second[g], enable_alt))
+        packet_peek(pk_first[g], pk_second[g], link_enable, link_sparse) !=
+        packet_peek(pk_first[g], pk_second[g], enable_alt, sparse_alt))
+      return 1'b0;
+    if (either_hidden(g))
       return 1'b0;
     if (latency_mode) begin
-      verdict = int'(packet_peek(pk_first[g], pk_second[g], link_enable));
+      verdict = int'(packet_peek(pk_first[g], pk_second[g], link_enable, link_sparse));
       if (verdict == 0 && cycle + nominal_latency(g, slot) < egress_free)
         return 1'b0;
     end
@@ -1072,12 +1148,16 @@ module rusel_lpd_tb;
 
   task automatic start_packet(int g, int slot);
     logic [2:0] verdict;
+    logic [2:0] other;
     header_credits--;
     line_credits -= payload_lines(pk_data_slots[g]);
     if (packet_count >= PACKET_MAX - 1)
       finish_fail("bench verdict table full");
-    verdict       = packet_verdict(pk_first[g], pk_second[g], link_enable);
+    other         = write_pending ? packet_peek(pk_first[g], pk_second[g], pending_enable, pending_sparse) : 3'd0;
+    verdict       = packet_verdict(pk_first[g], pk_second[g], link_enable, link_sparse);
     pk_verdict[g] = verdict;
+    pk_other[g]   = write_pending ? other : verdict;
+    either_total += int'(pk_other[g] != verdict);
     pk_number[g]  = verdict_record(verdict, pk_first[g], link_now);
     class_total[verdict]++;
     pk_cycle[g]   = cycle;
@@ -1092,7 +1172,7 @@ module rusel_lpd_tb;
       pk_nominal[g] = egress_free - cycle;
       egress_free   = egress_free + ((verdict == ERR_NONE) ? fabric_beats(pk_data_slots[g]) : 1);
     end
-    if (pk_case[g] >= 0) begin
+    if (pk_case[g] >= 0 || pk_other[g] != verdict) begin
       fabric_queue.push_back(g);
     end else if (verdict == ERR_NONE) begin
       fabric_queue.push_back(g);
@@ -1120,6 +1200,8 @@ module rusel_lpd_tb;
 
     if (link_now >= enable_switch_time) begin
       link_enable        = enable_next;
+      link_sparse        = sparse_next;
+      write_pending      = 1'b0;
       enable_switch_time = NEVER;
       if (uncertain_end_pending) begin
         uncertain_end_pending = 1'b0;
@@ -1238,7 +1320,7 @@ module rusel_lpd_tb;
 
   task automatic read_all_registers();
     logic [31:0] data;
-    for (int r = 0; r < 8; r++)
+    for (int r = 0; r < 9; r++)
       apb_read(12'(4 * r), data);
   endtask
 
@@ -1248,6 +1330,13 @@ module rusel_lpd_tb;
     int id;
     hold_link();
     id = apb_push(1'b1, REG_OPCODE_EN, {25'd0, value}, KIND_ENABLE);
+    wait_request(id);
+  endtask
+
+  task automatic write_check(logic sparse);
+    int id;
+    hold_link();
+    id = apb_push(1'b1, REG_CHECK_CTRL, (random32() & 32'hFFFF_FFFE) | 32'(sparse), KIND_ENABLE);
     wait_request(id);
   endtask
 
@@ -1297,7 +1386,8 @@ module rusel_lpd_tb;
       case (address)
         REG_OPCODE_EN,
         REG_ERR_STATUS,
-        REG_ERR_MASK: begin
+        REG_ERR_MASK,
+        REG_CHECK_CTRL: begin
           if (rq_error[id])
             mismatch($sformatf("write of %h to %h: pslverr", rq_wdata[id], rq_address[id]));
         end
@@ -1316,6 +1406,10 @@ module rusel_lpd_tb;
       REG_OPCODE_EN: begin
         if (rq_error[id] || data != {25'd0, apb_enable})
           mismatch($sformatf("OPCODE_EN read %h pslverr %0b, expected %h", data, rq_error[id], apb_enable));
+      end
+      REG_CHECK_CTRL: begin
+        if (rq_error[id] || data != {31'd0, apb_sparse})
+          mismatch($sformatf("CHECK_CTRL read %h pslverr %0b, expected %h", data, rq_error[id], apb_sparse));
       end
       REG_ERR_MASK: begin
         if (rq_error[id] || data != {25'd0, apb_mask})
@@ -1362,6 +1456,11 @@ module rusel_lpd_tb;
       rq_clear[id] = clear_open(rq_wdata[id][6:0], rq_start[id], 1'b0);
     if (rq_write[id] && address == REG_ERR_MASK)
       mask_known_from = NEVER;
+    if (rq_write[id] && (address == REG_OPCODE_EN || address == REG_CHECK_CTRL)) begin
+      write_pending  = 1'b1;
+      pending_enable = (address == REG_OPCODE_EN) ? rq_wdata[id][6:0] : apb_enable;
+      pending_sparse = (address == REG_CHECK_CTRL) ? rq_wdata[id][0] : apb_sparse;
+    end
   endtask
 
   task automatic apb_complete();
@@ -1372,19 +1471,25 @@ module rusel_lpd_tb;
     rq_rdata[id] = apb_prdata;
     rq_error[id] = apb_pslverr;
     rq_end[id]   = apb_now + APB_PERIOD / 2.0;
+    rq_waits[id] = apb_waits;
     if (rq_kind[id] != KIND_CASE)
       check_access(id);
     if (rq_write[id]) begin
-      if (address == REG_OPCODE_EN) begin
-        apb_enable         = rq_wdata[id][6:0];
-        enable_next        = rq_wdata[id][6:0];
+      if (address == REG_OPCODE_EN || address == REG_CHECK_CTRL) begin
+        if (address == REG_OPCODE_EN)
+          apb_enable = rq_wdata[id][6:0];
+        else
+          apb_sparse = rq_wdata[id][0];
+        enable_next        = apb_enable;
+        sparse_next        = apb_sparse;
         enable_switch_time = rq_end[id];
         if (rq_kind[id] == KIND_ENABLE)
           hold_release_time = rq_end[id];
         if (reset_assert_time < NEVER && reset_release_time < NEVER &&
             rq_start[id] >= reset_assert_time + 2.0 * APB_PERIOD && rq_start[id] < reset_release_time &&
             rq_end[id] > reset_release_time)
-          mismatch("OPCODE_EN write during the link reset did not complete at once");
+          mismatch($sformatf("%s write during the link reset did not complete at once",
+                             (address == REG_OPCODE_EN) ? "OPCODE_EN" : "CHECK_CTRL"));
       end
       if (address == REG_ERR_MASK) begin
         apb_mask        = rq_wdata[id][6:0];
@@ -1396,6 +1501,7 @@ module rusel_lpd_tb;
     if (apb_refresh_pending) begin
       apb_refresh_pending   = 1'b0;
       enable_next           = apb_enable;
+      sparse_next           = apb_sparse;
       enable_switch_time    = rq_end[id];
       uncertain_end_pending = 1'b1;
     end
@@ -1437,11 +1543,13 @@ module rusel_lpd_tb;
     apb_reset_time        = apb_now;
     apb_reset_left        = length;
     apb_enable            = 7'h7F;
+    apb_sparse            = 1'b0;
     apb_mask              = 7'h00;
     mask_known_from       = NEVER;
     irq_check_from        = NEVER;
     apb_reset_clear       = clear_open(7'h7F, apb_now, 1'b1);
     enable_alt            = 7'h7F;
+    sparse_alt            = 1'b0;
     enable_uncertain_from = apb_now + length * APB_PERIOD - 40.0 * link_period;
     if (apb_phase != PHASE_IDLE)
       mismatch("bench reset the APB domain during an access");
@@ -1750,7 +1858,8 @@ module rusel_lpd_tb;
       case (kind)
         MIX_RD:     g = read_request(random_range(1, 256));
         MIX_WR:     g = write_request(chance(300) ? 256 : random_range(1, 256));
-        MIX_PART:   g = partial_write(random_range(1, 16));
+        MIX_PART:   g = (sparse_permille > 0 && chance(sparse_permille)) ? sparse_write(random_range(2, 15))
+                                                                        : partial_write(random_range(1, 16));
         MIX_ATOMIC: g = atomic_request(4 << random_range(0, 2));
         default:    g = transfer_response(random_range(0, open_list.size() - 1), kind);
       endcase
@@ -2013,6 +2122,17 @@ module rusel_lpd_tb;
     apb_read(REG_ERR_LOG, data);
   endtask
 
+  // A one-slot header in slot 0 and the drop as the second header of the
+  // flit, then ERR_LOG
+  task automatic second_drop(int g);
+    logic [31:0] data;
+    place(header_only(0), 0, -1);
+    place(g, 1, 0);
+    while (pk_number[g] < 0 || !verdict_known(pk_number[g], link_now))
+      link_wait(1);
+    apb_read(REG_ERR_LOG, data);
+  endtask
+
   int boundary_tags [0:31];
   int boundary_next [0:31];
 
@@ -2220,6 +2340,45 @@ module rusel_lpd_tb;
     bytes_max           = 512;
     background_start(200);
     traffic(3000);
+    background_end();
+    settle();
+
+    // classes 5 to 7 as the second header of a flit in every bank, and
+    // RSP_ATOMIC there at lengths 8, 4 and 16 closing a transfer of 28 bytes
+    for (int b = 0; b < 16; b++) begin
+      tag = 12'(16 * (120 + b % 4) + b);
+      a = allocate(tag, 28);
+      while (alloc_queue.size() > 0)
+        link_wait(1);
+      second_drop(response(OP_RSP_ACK, tag ^ 12'h800, 0, 16));
+      second_drop(response(OP_RSP_ACK, tag, 0, 29));
+      second_drop(response(OP_RSP_ACK, tag, 4, 4));
+      place(header_only(0), 0, -1);
+      place(response(OP_RSP_ATOMIC, tag, 0, 8), 1, 0);
+      place(header_only(0), 0, -1);
+      place(response(OP_RSP_ATOMIC, tag, 8, 4), 1, 0);
+      place(header_only(0), 0, -1);
+      place(response(OP_RSP_ATOMIC, tag, 12, 16), 1, 0);
+      second_drop(response(OP_RSP_ATOMIC, tag, 28, 4));
+    end
+    settle();
+    read_all_registers();
+
+    // RSP_ATOMIC of illegal lengths in both lanes, each dropped with its one
+    // data slot and followed by data packets
+    for (int k = 0; k < 10; k++) begin
+      bytes = (k == 0) ? 0 : ((k == 1) ? 5 : ((k == 2) ? 10 : ((k == 3) ? 12 :
+              ((k == 4) ? 17 : ((k == 5) ? 32 : ((k == 6) ? 100 : ((k == 7) ? 255 :
+              ((k == 8) ? 256 : 511))))))));
+      tag = 12'(16 * 124 + k);
+      lone_drop(response(OP_RSP_ATOMIC, tag, 0, bytes));
+      send(write_request(48));
+      second_drop(response(OP_RSP_ATOMIC, tag, 0, bytes));
+      send(write_request(80));
+      send(partial_write(16));
+      settle();
+    end
+    read_all_registers();
   endtask
 
   // ==========================================================================
@@ -3356,6 +3515,30 @@ module rusel_lpd_tb;
       wait_request(id);
       wait_active();
     end
+
+    // link resets while the second slot of a split header is still owed,
+    // its first slot in slot 0 or in slot 1: the link layer starts again
+    // at a header
+    for (int k = 0; k < 4; k++) begin
+      settle();
+      g = (k % 2 == 0) ? partial_write(8) : atomic_request(8);
+      pk_gap_at[g]     = 1;
+      pk_gap_length[g] = 40;
+      place(g, k / 2, -1);
+      while (pk_number[g] < 0)
+        link_wait(1);
+      link_wait(3 + k);
+      link_reset_request = 2 + 30 * k;
+      link_wait(2);
+      send_queue.delete();
+      wait_active();
+      send(read_request(16));
+      send(write_request(64));
+      send(partial_write(4));
+      send(atomic_request(16));
+      settle();
+      read_all_registers();
+    end
     junk_inactive = 1'b0;
   endtask
 
@@ -3430,7 +3613,7 @@ module rusel_lpd_tb;
     read_all_registers();
 
     // read-only and unmapped addresses
-    unmapped[0] = 12'h020;
+    unmapped[0] = 12'h028;
     unmapped[1] = 12'h024;
     unmapped[2] = 12'h03C;
     unmapped[3] = 12'h100;
@@ -3498,6 +3681,246 @@ module rusel_lpd_tb;
     bytes_max           = 1024;
     background_start(50);
     traffic(3000);
+  endtask
+
+  // ==========================================================================
+  // Run: sparse
+  // ==========================================================================
+  // A WR_PART or ATOMIC with the given enables, aligned for its length
+  function automatic int enabled_request(logic [7:0] opcode, int length, int low, logic [15:0] enables);
+    logic [47:0] address;
+    address      = random_address();
+    address[3:0] = 4'(low);
+    return packet_new(opcode, random_tag(), length, address, 16'(random32()), enables, 8'(random32()));
+  endfunction
+
+  // Packet g must be the first to start at or after the given time
+  task automatic expect_first(int g, real from);
+    int previous;
+    while (pk_number[g] < 0)
+      link_wait(1);
+    previous = pk_number[g] - 1;
+    if (verdict_early[pk_number[g]] < from || (previous >= epoch_first && verdict_early[previous] >= from))
+      mismatch($sformatf("bench did not start packet %0d first after %0.3f ns", g, from));
+  endtask
+
+  // Sparse writes in slot 0 and slot 1, one flit or split, with an empty
+  // slot between the two header slots or before the data slot
+  task automatic sparse_round();
+    int g;
+    for (int k = 0; k < 8; k++) begin
+      g = sparse_write(random_range(2, 15));
+      if (k >= 4) begin
+        pk_gap_at[g]     = 1 + k % 2;
+        pk_gap_length[g] = 1;
+      end
+      place(g, k % 2, -1);
+      if (k % 4 == 3)
+        send(read_request(16));
+      link_wait(6);
+    end
+    send(sparse_write(15));
+    send(sparse_write(2));
+    send(partial_write(16));
+    send(partial_write(1));
+    settle();
+    read_all_registers();
+  endtask
+
+  task automatic run_sparse();
+    logic [31:0] data;
+    int          g;
+    int          id;
+    int          length;
+    int          low;
+
+    wait_active();
+
+    // bit 0 alone, address bits 1:0 ignored, 0x024 unmapped
+    apb_read(REG_CHECK_CTRL, data);
+    apb_write(REG_CHECK_CTRL, 32'hFFFF_FFFF);
+    apb_read(REG_CHECK_CTRL, data);
+    apb_write(12'h022, 32'hFFFF_FFFE);
+    apb_read(12'h023, data);
+    apb_write(12'h021, 32'h0000_0001);
+    apb_read(REG_CHECK_CTRL, data);
+    apb_write(REG_CHECK_CTRL, 32'h0000_0000);
+    apb_write(12'h024, 32'hFFFF_FFFF);
+    apb_read(12'h024, data);
+    read_all_registers();
+
+    // enables not in one run fail with the bit at 0 and pass with it at 1
+    sparse_round();
+    write_check(1'b1);
+    sparse_round();
+
+    // with the bit at 1, a WR_PART still fails with no byte enabled or a
+    // count that differs from the length, and the earlier classes come first
+    for (int k = 0; k < 4; k++) begin
+      length = random_range(3, 14);
+      send(enabled_request(OP_WR_PART, random_range(1, 16), 0, 16'd0));
+      send(enabled_request(OP_WR_PART, length, 0, sparse_enables(length + 1)));
+      send(enabled_request(OP_WR_PART, length, 0, sparse_enables(length - 1)));
+      send(enabled_request(OP_WR_PART, length, 0, byte_run(0, length + 1)));
+      send(enabled_request(OP_WR_PART, length, 0, byte_run(1, length - 1)));
+      send(enabled_request(OP_WR_PART, 17 + k, 0, sparse_enables(length)));
+      send(enabled_request(OP_WR_PART, length, 1 + k, sparse_enables(length)));
+      send(partial_write(length));
+    end
+    settle();
+    read_all_registers();
+
+    // ATOMIC keeps every rule: one run, count, lowest byte, none enabled
+    for (int k = 0; k < 6; k++) begin
+      length = (k < 3) ? 4 : 8;
+      low    = (k < 3) ? 4 * k : 0;
+      send(enabled_request(OP_ATOMIC, length, low, byte_run(low, length - 1) | byte_run(low + length, 1)));
+      send(enabled_request(OP_ATOMIC, length, low, byte_run(low, length) | byte_run(low + length + 1, 1)));
+      send(enabled_request(OP_ATOMIC, length, low, byte_run(low + 1, length)));
+      send(enabled_request(OP_ATOMIC, length, low, byte_run(low, 1) | byte_run(low + 2, length - 1)));
+      send(enabled_request(OP_ATOMIC, length, low, 16'd0));
+      send(enabled_request(OP_ATOMIC, length, low, byte_run(low, length)));
+      send(request_error(4));
+    end
+    send(enabled_request(OP_ATOMIC, 16, 0, 16'hFFFF));
+    send(enabled_request(OP_ATOMIC, 16, 0, 16'hFF7F));
+    settle();
+    read_all_registers();
+
+    // CHECK_CTRL written in mid-traffic. Headers that start before the
+    // write completes may take either value, and the first one after it must
+    // take the new one. That header is pushed to the head of the queue so
+    // that it starts as soon as the write has completed.
+    set_mix(4, 10, 50, 10, 16, 4, 6);
+    sparse_permille     = 600;
+    error_permille      = 40;
+    beat_limit_permille = 900;
+    fab_drop_permille   = 20;
+    open_target         = 12;
+    bytes_max           = 512;
+    traffic_start(40000);
+    for (int k = 0; k < 16; k++) begin
+      link_wait(random_range(20, 80));
+      id = apb_push(1'b1, REG_CHECK_CTRL, (random32() & 32'hFFFF_FFFE) | 32'(!apb_sparse), KIND_PLAIN);
+      wait_request(id);
+      while ($realtime + link_high - 0.2 < rq_end[id])
+        link_wait(1);
+      g = sparse_write(random_range(2, 15));
+      send_queue.push_front(g);
+      expect_first(g, rq_end[id]);
+    end
+    traffic_start(0);
+    send(read_request(16));
+    settle();
+    $display("CHECK_CTRL writes in traffic: %0d headers could take either value, %0d of them passed",
+             either_total, either_passed);
+    read_all_registers();
+
+    // random traffic with the bit at 1, register traffic beside it
+    if (!apb_sparse)
+      write_check(1'b1);
+    apb_write(REG_ERR_MASK, 32'h7F);
+    set_mix(4, 20, 24, 12, 24, 6, 10);
+    sparse_permille = 500;
+    error_permille  = 80;
+    background_start(100);
+    traffic(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: check_reset
+  // ==========================================================================
+  task automatic run_check_reset();
+    logic [31:0] data;
+    int          id;
+    int          g;
+    int          plain;
+
+    set_mix(4, 16, 30, 10, 24, 6, 10);
+    sparse_permille     = 500;
+    error_permille      = 60;
+    beat_limit_permille = 900;
+    fab_drop_permille   = 50;
+    open_target         = 16;
+    bytes_max           = 1024;
+    junk_inactive       = 1'b1;
+    wait_active();
+
+    // Link resets in mid-traffic. The link copy is fetched before rx_active
+    // rises, with the value of before the reset (rounds 0 and 2), one
+    // written during it (1 and 2) or one written in the first APB cycle
+    // after it (3). A write or read of CHECK_CTRL during the reset takes no
+    // more wait states than a plain write.
+    for (int round = 0; round < 4; round++) begin
+      write_check(round < 2);
+      traffic_start(600);
+      link_wait(400);
+      link_reset_request = 200;
+      link_wait(2);
+      traffic_start(0);
+      send_queue.delete();
+      repeat (3) @(posedge apb_pclk);
+      id = apb_push(1'b1, REG_ERR_MASK, 32'h00, KIND_PLAIN);
+      wait_request(id);
+      plain = rq_waits[id];
+      if (round == 1 || round == 2) begin
+        id = apb_push(1'b1, REG_CHECK_CTRL, (random32() & 32'hFFFF_FFFE) | 32'(round == 2), KIND_PLAIN);
+        wait_request(id);
+        if (rq_waits[id] > plain)
+          mismatch($sformatf("CHECK_CTRL write in the link reset took %0d wait states, a plain write %0d",
+                             rq_waits[id], plain));
+      end
+      id = apb_push(1'b0, REG_CHECK_CTRL, 32'd0, KIND_PLAIN);
+      wait_request(id);
+      if (rq_waits[id] > plain)
+        mismatch($sformatf("CHECK_CTRL read in the link reset took %0d wait states, a plain write %0d",
+                           rq_waits[id], plain));
+
+      // an access in the first APB cycle after the reset ends, and a sparse
+      // write as the first header after rx_active rises
+      while (!link_rst_n)
+        link_wait(1);
+      if (round == 3)
+        id = apb_push(1'b1, REG_CHECK_CTRL, 32'hFFFF_FFFF, KIND_PLAIN);
+      else
+        id = apb_push(1'b0, REG_CHECK_CTRL, 32'd0, KIND_PLAIN);
+      g = sparse_write(random_range(2, 15));
+      send(g);
+      send(read_request(32));
+      wait_request(id);
+      wait_active();
+      expect_first(g, active_rise_time);
+      link_wait(40);
+      settle();
+      read_all_registers();
+    end
+
+    // APB resets in mid-traffic with the bit at 1. The link copy keeps it
+    // until the refresh, which the first access after the reset waits for,
+    // and that access is queued for the first APB cycle after the reset.
+    for (int round = 0; round < 3; round++) begin
+      write_check(1'b1);
+      traffic_start(1200);
+      link_wait(300);
+      apb_reset_request = 5 + 4 * round;
+      while (apb_presetn)
+        link_wait(1);
+      if (round == 1)
+        id = apb_push(1'b1, REG_CHECK_CTRL, 32'hFFFF_FFFF, KIND_PLAIN);
+      else
+        id = apb_push(1'b0, REG_CHECK_CTRL, 32'd0, KIND_PLAIN);
+      while (!apb_presetn)
+        link_wait(1);
+      g = sparse_write(random_range(2, 15));
+      send_queue.push_front(g);
+      wait_request(id);
+      expect_first(g, rq_end[id]);
+      apb_read(REG_CHECK_CTRL, data);
+      apb_read(REG_OPCODE_EN, data);
+      link_wait(600);
+      read_all_registers();
+    end
+    junk_inactive = 1'b0;
   endtask
 
   // ==========================================================================
@@ -3596,6 +4019,14 @@ module rusel_lpd_tb;
     link_enable           = 7'h7F;
     enable_next           = 7'h7F;
     enable_alt            = 7'h7F;
+    link_sparse           = 1'b0;
+    sparse_next           = 1'b0;
+    sparse_alt            = 1'b0;
+    write_pending         = 1'b0;
+    pending_enable        = 7'h7F;
+    pending_sparse        = 1'b0;
+    either_total          = 0;
+    either_passed         = 0;
     enable_switch_time    = NEVER;
     enable_uncertain_from = NEVER;
     latency_mode          = 1'b0;
@@ -3629,6 +4060,7 @@ module rusel_lpd_tb;
     apb_poke              = 1'b0;
     apb_refresh_pending   = 1'b0;
     apb_enable            = 7'h7F;
+    apb_sparse            = 1'b0;
     apb_mask              = 7'h00;
     mask_known_from       = NEVER;
     irq_check_from        = NEVER;
@@ -3644,6 +4076,7 @@ module rusel_lpd_tb;
     open_target           = 16;
     bytes_max             = 1024;
     early_permille        = 0;
+    sparse_permille       = 0;
     generated_slots       = 0;
     generated_beats       = 0;
     pending_allocations   = 0;
@@ -3691,6 +4124,10 @@ module rusel_lpd_tb;
       run_apb_reset();
     else if (test_name == "apb")
       run_apb();
+    else if (test_name == "sparse")
+      run_sparse();
+    else if (test_name == "check_reset")
+      run_check_reset();
     else
       finish_fail({"unknown test ", test_name});
     finish_run();
