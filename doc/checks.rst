@@ -219,8 +219,11 @@ runs as well.
 ==============
 
 Release 1.1 is an ECO on release 1.0's layout, and its own checks are listed
-in the table below. ``make eco-own-checks`` runs the ones on the ECO's
-layout; the other three are steps of the build.
+in the table below. They run at commit 04e989b, whose ``rtl/`` and ``tb/``
+are release 1.0's and whose Makefile holds their targets. There ``make
+eco-own-checks`` runs the ones on the ECO's layout; the other three are steps
+of the build. From release 1.2 on, the whole flow is built from ``rtl/``,
+which holds release 1.1's change, and the checks of Section 2 apply.
 
 =======================  ==========================================  ==========================================  ==========================================
 Target                   Reads                                       Limit                                       Seen to fail on

@@ -9,13 +9,17 @@ Rusel-LPD Release 1.1 ECO
 Release 1.1 adds the register ``CHECK_CTRL`` and its bit ``WR_PART_SPARSE``
 (Interface Specification, Sections 3.1, 4.1, 4.2 and 5). It is built as a
 functional ECO on release 1.0's final routed layout, with no new floorplan and
-no new run of release 1.0's flow after its database. Release 1.0's RTL,
-testbench and flow scripts are unchanged, so ``make`` still rebuilds release
-1.0's database. The RTL and testbench change is one patch,
-``eco/release_1_1.patch``, which ``make eco-source`` applies to a copy under
-``build/eco1/src``. The sign-off configuration of release 1.1 is
-``signoff/rusel_lpd_eco1.toml``, with the locked limits unchanged and a
-``[frozen]`` table whose start is release 1.0's final database.
+no new run of release 1.0's flow after its database. The RTL and testbench
+change is one patch, ``eco/release_1_1.patch``, which ``make eco-source``
+applies to a copy under ``build/eco1/src``. The sign-off configuration of
+release 1.1 is ``signoff/rusel_lpd_eco1.toml``, with the locked limits
+unchanged and a ``[frozen]`` table whose start is release 1.0's final
+database.
+
+The stages below run at commit 04e989b, whose RTL, testbench and flow scripts
+are release 1.0's, so that ``make`` there rebuilds release 1.0's database.
+From release 1.2 on, ``rtl/`` and ``tb/`` hold the patch, the whole flow is
+built from them, and the ECO's scripts stay in ``eco/`` outside the build.
 
 1. Stages
 =========
