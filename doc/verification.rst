@@ -273,6 +273,8 @@ Every error class, both slots, both lanes                              ``errors`
 Link reset in mid-traffic, access in the first APB cycle after it,     ``link_reset``
 flit and allocation in the first cycle of ``rx_active``
 APB reset in mid-traffic, access in the first APB cycle after it       ``apb_reset``
+First access after an APB reset alone, failing or not, 0 to 4          ``first_access``
+APB cycles after it, and headers from its completion
 Slots while ``rx_active`` is low are ignored                           ``link_reset``
 Sustained 256 bits a cycle                                             ``workload``
 Two headers a cycle checked together in bursts, one header a cycle     ``conflict``
@@ -712,3 +714,77 @@ first APB cycle after it, not in every APB cycle up to ``rx_active``.
 The bench itself was not run on the patched netlist. Sign-off of the ECO's
 layout ran its gate-level simulation of the final netlist and compared that
 netlist with the patched RTL, and both passed in runs 030 and 028.
+
+7. Release 1.2
+==============
+
+Release 1.2 carries release 1.1's change in ``rtl/`` and ``tb/``, and every
+APB access, a failing one and the first after an APB reset among them, waits
+until the link copy of the enables is settled (Block Specification, Section
+6). The test below drives that rule at the ports.
+
+7.1 Runs
+--------
+
+The APB master can hold the first access after an APB reset for a set number
+of idle cycles, and a run can name several tests separated by commas, which
+run one after the other. The bench keeps twelve runs, the most that the
+sign-off bench check takes, so the new test runs after ``apb_reset`` in the
+run ``+test=apb_reset,first_access``.
+
+==================  ===========================================================  ====================================
+Run                 Stimulus                                                     Adds
+==================  ===========================================================  ====================================
+``first_access``    35 cases with the link running, each an ``OPCODE_EN``        every ``WR_REQ`` from the
+                    write of 0x7D (one ``WR_REQ`` then fails with class 1), an   completion passes, else a
+                    APB reset alone of 2 to 8 cycles and, 0 to 4 APB cycles      mismatch that names the case; the
+                    after it, one first access: a read of 0x7EC or 0x024, a      first one starts within one link
+                    write of 0x7EC, ``ID`` or ``PKT_DROP``, a read of            period of the completion
+                    ``ERR_LOG`` or of ``OPCODE_EN``. 32 ``WR_REQ`` of 16 bytes
+                    wait for the completion, then start in slot 0 of every
+                    other cycle. A wait of 0 to 40 link cycles before each
+                    reset moves the APB edges against the link clock
+==================  ===========================================================  ====================================
+
+7.2 Results
+-----------
+
+The run of the bench on the release 1.2 RTL (the sign-off bench check) passes
+all twelve runs, 16 of 16 items, with ``bench_rx_bits_per_cycle`` 256 and
+``bench_latency_cycles`` 8. The twelve runs take 1.7 s of Verilator run time.
+``apb_reset,first_access`` takes 27,522 cycles, and the first ``WR_REQ`` of
+each case arrives 0.006 to 0.933 ns after the completion. Coverage is 100% of
+lines (688 of 688) and 99.4% of branches (316 of 318), with the two misses of
+Section 5.4. The default draw of the mutant check kills 29 of 30 mutants and
+20 of 20 control mutants. Its survivor is the snapshot request flag of Section
+5.5, whose argument still holds, because the new condition delays only the
+first request of a read. No mutant of that draw lies on the new lines, so
+three were made by hand in scratch copies of the RTL: no error flag on a
+response from ``ACCESS_SETTLE``, a failing read that returns the register's
+value, and a failing write of a link register sent to ``ACCESS_SNAPSHOT``.
+Each fails ``first_access``, the first with ``read of unmapped 7ec: 00000000
+pslverr 0``.
+A copy of the bench that holds the link for ten cycles after the completion
+fails the test's own check, with ``bench started the first WR_REQ 4.939 ns
+after the completion``.
+
+The same bench on release 1.1's RTL fails ``apb_reset,first_access`` and
+passes the other eleven runs. The run stops at 30 mismatches, after the lines
+below.
+
+::
+
+   MISMATCH cycle 13046 (12276.287 ns): good packet 1044 (first slot cycle 13017, header 0000000000001d45b519a17001004502) never reached the fabric
+   MISMATCH cycle 13102 (12328.713 ns): first access read of 0x7EC (unmapped) started 0 APB cycles after a 2-cycle APB reset: 11 of 32 WR_REQ headers from its completion at 12248.370 ns dropped
+   MISMATCH cycle 13378 (12588.429 ns): first access read of 0x024 (unmapped) started 0 APB cycles after a 3-cycle APB reset: 11 of 32 WR_REQ headers from its completion at 12508.370 ns dropped
+
+A copy of the bench without that limit, run as ``first_access`` alone, fails
+20 of the 35 cases on release 1.1's RTL: every failing access started 0 to 3
+APB cycles after the reset, with 5 to 11 headers dropped. The cases started 4
+cycles after the reset, the ``ERR_LOG`` read and the ``OPCODE_EN`` read pass
+there too. A failing access started in the first APB cycle after the reset
+completed with two wait states there and waits nine on the release 1.2 RTL,
+as a plain read does. A snapshot read started there completes with eight wait
+states, one fewer than a plain read, and none of its cases failed. On the
+release 1.2 RTL, which sends its request only after the refresh, it waits
+twelve.

@@ -663,6 +663,7 @@ module rusel_lpd_tb;
   int         apb_reset_clear;
   real        apb_reset_time;
   logic       apb_poke;
+  int         apb_idle_left;
   logic       apb_refresh_pending;
   logic [6:0] apb_enable;
   logic       apb_sparse;
@@ -1600,7 +1601,10 @@ module rusel_lpd_tb;
           apb_paddr   = 12'(random32());
           apb_pwdata  = random32();
           apb_pwrite  = 1'(random32());
-          apb_start_next();
+          if (apb_idle_left > 0)
+            apb_idle_left--;
+          else
+            apb_start_next();
         end
         PHASE_SETUP: begin
           if (apb_pready)
@@ -3924,6 +3928,126 @@ module rusel_lpd_tb;
   endtask
 
   // ==========================================================================
+  // Run: first_access
+  // ==========================================================================
+  // After an APB reset alone the first access, failing or not, completes only
+  // once the link copy holds the reset enables. WR_REQ is disabled before each
+  // reset and enabled by the reset value, so every WR_REQ of a stream that
+  // starts at the access's completion must pass.
+  localparam int FIRST_KINDS  = 7;
+  localparam int FIRST_STREAM = 32;
+
+  logic        fa_write   [FIRST_KINDS];
+  logic [11:0] fa_address [FIRST_KINDS];
+  string       fa_name    [FIRST_KINDS];
+  int          fa_cases;
+  int          fa_headers;
+  real         fa_gap_min;
+  real         fa_gap_max;
+
+  task automatic first_kind(int kind, logic write, logic [11:0] address, string name);
+    fa_write[kind]   = write;
+    fa_address[kind] = address;
+    fa_name[kind]    = name;
+  endtask
+
+  task automatic first_access_case(int kind, int offset, int length, int phase);
+    string name;
+    int    id;
+    int    g;
+    int    first;
+    int    last;
+    int    passed;
+    real   gap;
+
+    name = $sformatf("%s started %0d APB cycles after a %0d-cycle APB reset", fa_name[kind], offset, length);
+
+    // WR_REQ disabled in the link copy, shown by one drop
+    write_enable(7'h7D);
+    g = write_request(16);
+    send(g);
+    while (pk_number[g] < 0)
+      link_wait(1);
+
+    // reset alone, with the access queued in it
+    link_wait(phase);
+    apb_reset_request = length;
+    while (apb_presetn)
+      link_wait(1);
+    apb_idle_left = offset;
+    id = apb_push(fa_write[kind], fa_address[kind], random32(), KIND_PLAIN);
+
+    // one WR_REQ in slot 0 of every other cycle, held until the completion
+    while (!enable_uncertain())
+      link_wait(1);
+    passed = passed_total;
+    first  = -1;
+    for (int k = 0; k < FIRST_STREAM; k++) begin
+      g = write_request(16);
+      if (k == 0)
+        first = g;
+      place(g, 0, (k == 0) ? -1 : 2);
+    end
+    last = g;
+    wait_request(id);
+    expect_first(first, rq_end[id]);
+    gap = verdict_early[pk_number[first]] - rq_end[id];
+    if (gap >= link_period)
+      mismatch($sformatf("bench started the first WR_REQ %0.3f ns after the completion of the %s", gap, name));
+    if (gap < fa_gap_min)
+      fa_gap_min = gap;
+    if (gap > fa_gap_max)
+      fa_gap_max = gap;
+
+    // every header of the stream out, or lost
+    while (pk_number[last] < 0)
+      link_wait(1);
+    link_wait(SETTLE_CYCLES + 16);
+    passed = passed_total - passed;
+    if (passed != FIRST_STREAM)
+      mismatch($sformatf("first access %s: %0d of %0d WR_REQ headers from its completion at %0.3f ns dropped",
+                         name, FIRST_STREAM - passed, FIRST_STREAM, rq_end[id]));
+    if (fabric_queue.size() > 0) begin
+      fabric_queue.delete();
+      fab_beat      = 0;
+      fab_head_seen = 1'b0;
+    end
+    fa_cases++;
+    fa_headers += FIRST_STREAM;
+  endtask
+
+  task automatic run_first_access();
+    traffic_start(0);
+    background_end();
+    fab_drop_permille = 0;
+    fab_stop          = 1'b0;
+    wait_active();
+    settle();
+
+    first_kind(0, 1'b0, 12'h7EC,         "read of 0x7EC (unmapped)");
+    first_kind(1, 1'b0, 12'h024,         "read of 0x024 (unmapped)");
+    first_kind(2, 1'b1, 12'h7EC,         "write of 0x7EC (unmapped)");
+    first_kind(3, 1'b1, REG_ID,          "write of ID (read-only)");
+    first_kind(4, 1'b1, REG_PKT_DROP,    "write of PKT_DROP (read-only, link)");
+    first_kind(5, 1'b0, REG_ERR_LOG,     "read of ERR_LOG (snapshot)");
+    first_kind(6, 1'b0, REG_OPCODE_EN,   "read of OPCODE_EN");
+    fa_cases   = 0;
+    fa_headers = 0;
+    fa_gap_min = NEVER;
+    fa_gap_max = 0.0;
+
+    // the reset length and the wait before it move the APB edges against
+    // the link clock from case to case
+    for (int offset = 0; offset < 5; offset++)
+      for (int kind = 0; kind < FIRST_KINDS; kind++)
+        first_access_case(kind, offset, 2 + (kind + 3 * offset) % 7, random_range(0, 40));
+
+    $display("first_access: %0d cases, %0d WR_REQ headers from the completion, the first %0.3f to %0.3f ns after it",
+             fa_cases, fa_headers, fa_gap_min, fa_gap_max);
+    read_all_registers();
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   task automatic finish_run();
@@ -4058,6 +4182,7 @@ module rusel_lpd_tb;
     apb_reset_clear       = -1;
     apb_reset_time        = 0.0;
     apb_poke              = 1'b0;
+    apb_idle_left         = 0;
     apb_refresh_pending   = 1'b0;
     apb_enable            = 7'h7F;
     apb_sparse            = 1'b0;
@@ -4102,34 +4227,47 @@ module rusel_lpd_tb;
   // ==========================================================================
   // Runs
   // ==========================================================================
-  initial begin
-    #1;
-    if (test_name == "workload")
+  task automatic run_test(string name);
+    if (name == "workload")
       run_workload();
-    else if (test_name == "latency")
+    else if (name == "latency")
       run_latency();
-    else if (test_name == "errors")
+    else if (name == "errors")
       run_errors();
-    else if (test_name == "conflict")
+    else if (name == "conflict")
       run_conflict();
-    else if (test_name == "alloc")
+    else if (name == "alloc")
       run_alloc();
-    else if (test_name == "gaps")
+    else if (name == "gaps")
       run_gaps();
-    else if (test_name == "backpressure")
+    else if (name == "backpressure")
       run_backpressure();
-    else if (test_name == "link_reset")
+    else if (name == "link_reset")
       run_link_reset();
-    else if (test_name == "apb_reset")
+    else if (name == "apb_reset")
       run_apb_reset();
-    else if (test_name == "apb")
+    else if (name == "apb")
       run_apb();
-    else if (test_name == "sparse")
+    else if (name == "sparse")
       run_sparse();
-    else if (test_name == "check_reset")
+    else if (name == "check_reset")
       run_check_reset();
+    else if (name == "first_access")
+      run_first_access();
     else
-      finish_fail({"unknown test ", test_name});
+      finish_fail({"unknown test ", name});
+  endtask
+
+  // Tests named in one run, separated by commas, run one after the other
+  initial begin
+    int start;
+    #1;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     finish_run();
   end
 
