@@ -17,7 +17,7 @@ REPORTS    := $(WORK_HOME)/reports/asap7/rusel_lpd/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_LIST    := LVT RVT SLVT
 
-.PHONY: all tech synth floorplan place cts route eco final views ci function model ci-flow ci-place check-flow check-floorplan early clean-flow bump-sites clock-report integration-report
+.PHONY: all tech synth floorplan place cts route eco swap final views ci function model ci-flow ci-place check-flow check-floorplan early clean-flow bump-sites clock-report integration-report
 
 all: place
 
@@ -82,7 +82,34 @@ eco: route
 	  fi; \
 	fi
 
-final: eco
+# The last setup misses of the routed layout, fixed by the SLVT flavours of
+# the cells on their paths (flow/vt_swap.tcl), which change no wire. The
+# margin is taken against the flow's own extraction, which came within 3 ps
+# of sign-off's on run 031's worst path. Redone when the timing ECO has
+# written a newer database.
+SWAP_SETUP_MARGIN ?= 10
+
+swap: eco
+	@if [ ! -f $(RESULTS)/5_4_eco.odb ]; then \
+	  echo "swap: no 5_4_eco.odb, the routed database goes on without swaps"; \
+	elif [ -f $(RESULTS)/5_5_swap.odb ] && [ $(RESULTS)/5_5_swap.odb -nt $(RESULTS)/5_4_eco.odb ]; then \
+	  echo "swap: 5_5_swap.odb is newer than 5_4_eco.odb"; \
+	else \
+	  rm -f $(RESULTS)/5_5_swap.odb $(RESULTS)/5_5_swap_in.spef; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_swap_extract \
+	    LPD_ECO_IN=5_4_eco.odb LPD_SPEF_OUT=5_5_swap_in.spef > /dev/null || exit 1; \
+	  for step in setup hold; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_$$step LPD_SWAP_STEP=$$step \
+	      LPD_SWAP_IN=$(RESULTS)/5_4_eco.odb LPD_SWAP_OUT=$(RESULTS)/5_5_swap.odb \
+	      LPD_SWAP_SPEF=$(RESULTS)/5_5_swap_in.spef LPD_SWAP_SETUP_MARGIN=$(SWAP_SETUP_MARGIN) \
+	      LPD_SWAP_REPORT=$(REPORTS)/5_5_swap.txt > /dev/null \
+	      || { echo "swap: FAILED, see $(LOGS)/5_5_swap_$$step.log"; rm -f $(RESULTS)/5_5_swap.odb; exit 1; }; \
+	  done; \
+	  cat $(REPORTS)/5_5_swap.txt | grep -v '^round'; \
+	  cp $(RESULTS)/5_5_swap.odb $(RESULTS)/5_route.odb; \
+	fi
+
+final: swap
 	$(ORFS) finish
 
 # ---------------------------------------------------------------- checks

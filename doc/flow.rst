@@ -43,6 +43,8 @@ Target         Flow step           Project scripts                              
                fill cells
 ``eco``        timing ECO          ``flow/eco_extract.tcl``, ``flow/eco.tcl``          ``5_4_eco.odb``, copied to
                                                                                        ``5_route.odb``
+``swap``       VT swaps            ``flow/eco_extract.tcl``, ``flow/vt_swap.tcl``      ``5_5_swap.odb``, copied to
+                                                                                       ``5_route.odb``
 ``final``      fill, report, GDS                                                       ``6_final.odb``, ``6_final.gds``
 =============  ==================  ==================================================  ==================================
 
@@ -980,3 +982,22 @@ The script was first tried on a small routed block of the platform with a
 hold margin of 60 ps, raised for the trial: hold rose from 28.6 to 64.7 ps.
 With routing split off into its own session, the same trial routed clean in
 four iterations.
+
+10.4 VT swaps
+-------------
+
+The timing ECO times the nets it changes from estimates until they are
+routed, so its route can leave a few setup misses. ``make swap`` fixes them
+on the routed database without touching a wire. ``flow/eco_extract.tcl``
+extracts ``5_4_eco.odb`` again, and ``flow/vt_swap.tcl`` gives every cell on
+a path below 10 ps of setup at SS in ``func`` (``SWAP_SETUP_MARGIN``) the SLVT
+flavour of its master, which has the same footprint, pins and routing
+shapes. Sequential cells and cells that drive clock nets keep their masters.
+A second session then times hold at FF and fails the stage on any miss.
+
+In run 031 the timing ECO's route left two endpoints at -5.3 ps at SS, from
+``u_header_check.occupied[0]`` to ``u_tag_xbar.bank[12].u_bank.tag_end``. The
+flow's extraction gave the same -5.3 ps as sign-off's. Twelve cells of the
+path were swapped in one round (four buffers and eight gates), which gave
++18.5 ps at SS and left hold at FF at +5.2 ps. The hold check failed, as it
+should, on the routed database before the timing ECO (-6.8 ps at FF).

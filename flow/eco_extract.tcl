@@ -11,6 +11,7 @@ load_design $::env(LPD_ECO_IN) 5_route.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+set spef [expr {[info exists ::env(LPD_SPEF_OUT)] ? $::env(LPD_SPEF_OUT) : "5_4_eco_in.spef"}]
+write_spef $::env(RESULTS_DIR)/$spef
 file delete $::env(DESIGN_NAME).totCap
-utl::info FLW 978 "extracted $::env(LPD_ECO_IN) into 5_4_eco_in.spef"
+utl::info FLW 978 "extracted $::env(LPD_ECO_IN) into $spef"
