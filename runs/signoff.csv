@@ -1,19 +1,19 @@
 name,figure,value
 rusel_lpd,bench_latency_cycles,8
 rusel_lpd,bench_rx_bits_per_cycle,256
-rusel_lpd,cell_area_um2,6420.2
+rusel_lpd,cell_area_um2,6434.52
 rusel_lpd,core_area_um2,31927.1
 rusel_lpd,die_area_um2,32049.5
-rusel_lpd,excepted_endpoints,1234
+rusel_lpd,excepted_endpoints,1244
 rusel_lpd,exceptions,22
-rusel_lpd,hold_slack_ns,0.00857
+rusel_lpd,hold_slack_ns,0.005186
 rusel_lpd,max_delays_ns,10.941
 rusel_lpd,period_ns,0.941
-rusel_lpd,power_mw,176.654
-rusel_lpd,setup_slack_ns,0.003117
-rusel_lpd,synth_cells,37641
-rusel_lpd,timed_endpoints,37938
-rusel_lpd,wire_length_um,435843
+rusel_lpd,power_mw,176.112
+rusel_lpd,setup_slack_ns,0.018503
+rusel_lpd,synth_cells,37885
+rusel_lpd,timed_endpoints,37950
+rusel_lpd,wire_length_um,433689
 rusel_lpd_eco1,bench_latency_cycles,8
 rusel_lpd_eco1,bench_rx_bits_per_cycle,256
 rusel_lpd_eco1,cell_area_um2,6438.4
