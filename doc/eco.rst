@@ -175,7 +175,10 @@ markers there). New markers of the two classes whose presence depends on the
 checker's box (Section 4.3) are listed and do not fail either. Every other
 new marker fails the stage, a marker of one net of any other rule, such as
 minimum area, among them. With one new cell moved by two sites, the check
-failed on 9 new markers (shorts, spacing and minimum area on M1).
+failed on 9 new markers (shorts, spacing and minimum area on M1). The check as
+it now stands, run on run 031's routed database with one NAND2 cell moved by
+two sites and the area around it, failed on 3 new minimum-area markers on
+M1.
 
 The route of the present patch on run 029's placement is summarized in the
 table below.

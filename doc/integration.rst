@@ -628,3 +628,66 @@ Clock-pin slew, SS (ps)                     53.1          53.1
 
 The port timing of Section 5 was not written again for the ECO's layout,
 so its figures are release 1.0's.
+
+13. Release 1.2
+===============
+
+Release 1.2 is a new layout of the RTL that holds release 1.1's change,
+built by the whole flow on release 1.0's floorplan (Rusel-LPD Flow
+Description). Outline, pins, pin order, macro placement and supply grid are
+those of release 1.0, so the abstract's pins and every port budget stay as
+they are. Placement, clock tree, scan chains and routing are new, and the
+chip sees the changes below.
+
+13.1 APB wait states
+--------------------
+
+Every APB access, a failing one among them, completes only once the link
+copy of ``OPCODE_EN`` and ``CHECK_CTRL`` is settled (Rusel-LPD Interface
+Specification, Section 5). After an APB reset, a failing access started in
+the first APB cycle after the release now has nine wait states, as a plain
+read has, where release 1.1 answered it with two, and a first read of
+``ERR_LOG`` or a counter has twelve, where release 1.1 had eight (testbench
+of the release 1.2 RTL). Accesses away from an APB reset keep their wait
+states.
+
+13.2 Scan chains
+----------------
+
+The chains of run 031 are listed below. They are stitched by placement, as
+in release 1.0, so the order of the flops along each chain differs from
+release 1.0's.
+
+=========  ============  ======================================  =====  ==========
+Chains     Clock         Ports                                   Flops  Output
+=========  ============  ======================================  =====  ==========
+0 to 13    ``link_clk``  ``scan_in[13:0]``, ``scan_out[13:0]``   514    as shifted
+14         ``link_clk``  ``scan_in[14]``, ``scan_out[14]``       502    as shifted
+15         ``apb_pclk``  ``scan_in[15]``, ``scan_out[15]``       119    complement
+=========  ============  ======================================  =====  ==========
+
+A load of the longest chain still takes 514 cycles.
+
+13.3 Timing and clocks
+----------------------
+
+The table below compares the figures of run 031, release 1.2's layout,
+with release 1.0's in run 027. Slacks are sign-off's, and the clock figures
+are the clock report's.
+
+==========================================  ============  ============
+Figure                                      Release 1.0   Release 1.2
+==========================================  ============  ============
+Worst setup slack, ``func``, SS (ps)        3.1           18.5
+Worst hold slack, ``func``, SS (ps)         11.8          12.6
+Worst hold slack, ``func``, FF (ps)         8.6           5.2
+Flop skew on the final layout, SS (ps)      79.5          68.5
+Port registers, worst from mean, SS (ps)    46.7          24.2
+Clock-pin slew, SS (ps)                     53.1          54.8
+==========================================  ============  ============
+
+Sections 4, 5 and 8 give release 1.0's tables (run 027). On run 031's
+layout ``make integration-report`` gave every interface positive slack at
+every corner, the least being 39.7 ps of setup at SS on ``fab_ready`` and
+9.4 ps of hold at FF on the ``rx_`` inputs. The mean register arrival of
+``link_clk`` is 327.5 ps at SS, 245.5 ps at TT and 198.9 ps at FF.

@@ -27,3 +27,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 028_release_base,2026-12-25,969a4af,final after release 1.1 ECO (release run: make base from a clean clone of b4637b5 continued at b469a43 with identity check PASS; ECO stages at ad77f2b to 969a4af; route and repair route at 0 in the router's count on their only attempt; sign-off PASS 28 with --record; views checked),4.2,,8.6,0,0,17112.4,79.5,46.6,53.1
 029_eco_trial,2026-12-25,6ebb0ea,ECO route of release 1.1 on run 027's database (144 new cells in fill sites; logic check 18 points unproven; route stopped at 18 markers in its 12th iteration),,,,,18,,,,
 030_eco_proven,2026-12-25,52c2ae1,final after release 1.1 ECO on run 027 (logic proven; route and repair route at 0 in the router's count on their only attempt; sign-off 27 passed with crossings and frozen failing on configuration and fixed by 420e66b and 969a4af; record not run),4.2,,8.6,0,0,17112.4,79.5,46.6,53.1
+031_release_1_2,2026-12-25,bfd7137,final after ECO and VT swaps (release 1.2's layout: make final in a working copy of b6fe505; ECO route attempt 1 stopped on DRT-1231 and the router's last count 627 on attempt 2; first sign-off FAIL on setup -5.3 ps at SS; make swap at 7336c19 gave 12 cells SLVT; sign-off PASS 28 with --record and --release PASS 29; own checks PASS; views checked),18.5,,5.2,0,0,17108.6,68.5,24.2,54.8
+032_clean_clone,2026-12-25,4fc31b3,global route (clean clone: synthesis to clock tree databases equal to run 031's by checksum; global route DEF and guides equal; not routed further),14.0,0.0,,,,,,,

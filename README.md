@@ -8,11 +8,20 @@ drops failed packets whole and passes good ones to the fabric. The block is
 one flat level, `rusel_lpd`, implemented on ASAP7 at 1.0625 GHz (941 ps) with
 22 SRAM macros.
 
-![Routed rusel_lpd (run 027)](runs/027_release.png)
+![Routed rusel_lpd, release 1.2 (run 031)](runs/031_release.png)
 
-![Release 1.1's new cells in red on release 1.0's layout (run 028)](runs/028_release.png)
+**Status: release 1.2 signed off; releases 1.0 and 1.1 signed off before
+it.** Release 1.2 holds release 1.1's change in `rtl/` and `tb/`, and every
+APB access, the first after an APB reset among them, completes only once the
+link copy of the enables is refreshed (Interface Specification, Section 5),
+which the bench test `first_access` checks. Its layout is a new run of the
+whole flow (run 031): SIGNOFF PASS (28 passed,
+in both modes), every own check passing, setup met by 18.5 ps at SS and
+hold by 5.2 ps at FF, sign-off routing and DRC clean
+(`runs/031_release_1_2.rst`). Run 031 was built in a working copy, not a
+clean clone (open items below).
 
-**Status: releases 1.0 and 1.1 signed off.** Release
+Release
 1.0 (commit 4a3dc6d) was signed off by run 027, one `make signoff` from a
 clean clone, with SIGNOFF PASS (28 passed, in both modes), every own check
 passing, and `--release` SIGNOFF PASS (29 passed). Setup is met by 3.1 ps at
@@ -20,8 +29,8 @@ SS and hold by 8.6 ps at FF, routed utilization is 54.17%, and sign-off counts
 no routing or DRC violation (`runs/027_release.rst`).
 
 Release 1.1 adds the register `CHECK_CTRL` (sparse `WR_PART` byte enables) as
-a functional ECO on release 1.0's layout (`doc/eco.rst`). Its RTL and bench
-change is the patch `eco/release_1_1.patch`. Release 1.1's run (run 028)
+a functional ECO on release 1.0's layout (`doc/eco.rst`, run at 04e989b).
+Its RTL and bench change is the patch `eco/release_1_1.patch`. Release 1.1's run (run 028)
 rebuilt release 1.0's database from a clean clone, held it to run 027's
 layout (identity check PASS), and built the ECO on it: 168 new gates and 3
 new flops proven against the patched netlist at all 19,379 points, placed in
@@ -33,44 +42,68 @@ among them), every own check that applies passed, and `--release` gave
 SIGNOFF PASS, 30 passed, with the lock and record checks among them
 (`runs/028_release_base.rst`).
 
-**RTL freeze:** the RTL is frozen as of commit 0ff8e40 (`rtl/` last changed at 090422f).
-A later RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze:** the RTL was frozen at commit 0ff8e40. `rtl/` last changed at
+b6fe505, for release 1.1's change and the first-access mend, whose reason is
+the failing test `first_access`. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`).
 
-| Target | Specification | Release 1.0 (run 027) | Release 1.1 (run 028) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 28 passed (`make signoff` from a clean clone of 4a3dc6d); `--release`: SIGNOFF PASS (29 passed, the record check among them) | PASS, 28 passed (`make base` from a clean clone, then the ECO's stages and `signoff run signoff/rusel_lpd_eco1.toml --record`); `--release`: SIGNOFF PASS (30 passed, the lock and record checks among them) |
-| Sustained ingress | 256 bits a cycle | 256 | 256 (bench of the patched copy) |
-| Flit in to header out | at most 8 cycles | 8 | 8 |
-| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
-| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16; 45,464 placed (sign-off's `placed_cells`, without fill, decap or tap) | 38,206 synthesized (patched copy); 45,647 placed |
-| Setup, extracted | no violation | SS +3.1 ps, TT +150.2 ps, FF +212.0 ps | SS +4.2 ps, TT +149.6 ps, FF +212.0 ps |
-| Hold, extracted | no violation | SS +11.8 ps, TT +13.8 ps, FF +8.6 ps | SS +12.1 ps, TT +13.8 ps, FF +8.6 ps |
-| Port registers | within 47 ps of the mean | 46.2 ps (sign-off's port skew) | 45.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 47.6 ps | 47.6 ps |
-| Slew, capacitance | Liberty and SDC limits | pass | pass |
-| Utilization | 54% final | 54.17% routed, inside 53.5% to 54.5% | 54.23% |
-| Outline | 1.6:1, 31,930 to 32,600 um2 | 226.53 x 141.48 um, 32,049.5 um2 | unchanged |
-| Detailed route | no violation | sign-off 0; the router's last count after the ECO route 592, not in the layout (attempt 1 stopped on DRT-1231) | sign-off 0; the ECO's route and the repair's route each ended at 0 in the router's count on their only attempt |
-| Static IR drop | 2.5% per rail | 1.93% (worst rail) | 1.93% |
-| Power at TT | (report) | 176.7 mW | 176.7 mW |
-| DRC, LVS, gate-level simulation | no marker, match, pass | pass (103,481 markers of stock-block rules not judged) | pass (103,845 markers of stock-block rules not judged) |
-| ECO frozen start and goals | ports, pins, pin order, outline, placement and clock tree kept; goals of the ECO document, section 5 | | kept; 183 cells added (at most 1,372), 0 removed, 0 moved, 596 nets rerouted (at most 696) |
-| Logic patch against the patched netlist | own check, every point proven | | 19,379 of 19,379 points proven |
-| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 16 chains, longest 515 |
-| Scan shift through every chain | own check | pass, 16 chains | pass, 16 chains |
-| No unknown control output after reset | own check | pass | pass |
-| SLVT share | at most 35% of cells | pass, 4.2% | pass, 4.3% |
-| RC correlation | 8% per layer | pass, 6 layers within 8% | pass, 6 layers within 8% |
-| Stage margins | 95% of 1,000 endpoints | placement 121 ps and tree 72 ps (set from run 019) confirmed: 98.6% and 98.5% met, 68.7 and 44.7 ps needed (run 024: 69.2 and 47.9; run 025 as run 027) | not applicable: placement and tree are release 1.0's |
-| Clock tree at SS (own report) | (report) | flops within 47.8 ps after the tree, 79.5 ps on the final layout; port registers within 14.4 and 46.7 ps of their mean | 79.5 ps and 46.6 ps on the final layout |
+| Target | Specification | Release 1.0 (run 027) | Release 1.1 (run 028) | Release 1.2 (run 031) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 28 passed (`make signoff` from a clean clone of 4a3dc6d); `--release`: SIGNOFF PASS (29 passed, the record check among them) | PASS, 28 passed (`make base` from a clean clone, then the ECO's stages and `signoff run signoff/rusel_lpd_eco1.toml --record`); `--release`: SIGNOFF PASS (30 passed, the lock and record checks among them) | PASS, 28 passed (`make final` in a working copy, then `signoff run signoff/rusel_lpd.toml --record`); `--release`: SIGNOFF PASS, 29 passed, the lock and record checks among them |
+| Sustained ingress | 256 bits a cycle | 256 | 256 (bench of the patched copy) | 256 |
+| Flit in to header out | at most 8 cycles | 8 | 8 | 8 |
+| Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
+| Cells | about 48,000 (planned) | 37,641 synthesized at `TAG_BANKS` = 16; 45,464 placed (sign-off's `placed_cells`, without fill, decap or tap) | 38,206 synthesized (patched copy); 45,647 placed | 37,885 synthesized; 45,578 placed |
+| Setup, extracted | no violation | SS +3.1 ps, TT +150.2 ps, FF +212.0 ps | SS +4.2 ps, TT +149.6 ps, FF +212.0 ps | SS +18.5 ps, TT +156.3 ps, FF +205.5 ps |
+| Hold, extracted | no violation | SS +11.8 ps, TT +13.8 ps, FF +8.6 ps | SS +12.1 ps, TT +13.8 ps, FF +8.6 ps | SS +12.6 ps, TT +11.6 ps, FF +5.2 ps |
+| Port registers | within 47 ps of the mean | 46.2 ps (sign-off's port skew) | 45.9 ps | 24.0 ps |
+| Clock-pin slew at TT | at most 60 ps | 47.6 ps | 47.6 ps | 47.4 ps |
+| Slew, capacitance | Liberty and SDC limits | pass | pass | pass |
+| Utilization | 54% final | 54.17% routed, inside 53.5% to 54.5% | 54.23% | 54.21% |
+| Outline | 1.6:1, 31,930 to 32,600 um2 | 226.53 x 141.48 um, 32,049.5 um2 | unchanged | unchanged |
+| Detailed route | no violation | sign-off 0; the router's last count after the ECO route 592, not in the layout (attempt 1 stopped on DRT-1231) | sign-off 0; the ECO's route and the repair's route each ended at 0 in the router's count on their only attempt | sign-off 0; the router's last count after the ECO route 627, not in the layout (attempt 1 stopped on DRT-1231) |
+| Static IR drop | 2.5% per rail | 1.93% (worst rail) | 1.93% | 1.93% |
+| Power at TT | (report) | 176.7 mW | 176.7 mW | 176.1 mW |
+| DRC, LVS, gate-level simulation | no marker, match, pass | pass (103,481 markers of stock-block rules not judged) | pass (103,845 markers of stock-block rules not judged) | pass (102,678 markers of stock-block rules not judged) |
+| ECO frozen start and goals | ports, pins, pin order, outline, placement and clock tree kept; goals of the ECO document, section 5 | | kept; 183 cells added (at most 1,372), 0 removed, 0 moved, 596 nets rerouted (at most 696) | not applicable: a new layout |
+| Logic patch against the patched netlist | own check, every point proven | | 19,379 of 19,379 points proven | not applicable |
+| Scan chains | at most 1,500 flops | 16 chains, longest 514 | 16 chains, longest 515 | 16 chains, longest 514 |
+| Scan shift through every chain | own check | pass, 16 chains | pass, 16 chains | pass, 16 chains |
+| No unknown control output after reset | own check | pass | pass | pass |
+| SLVT share | at most 35% of cells | pass, 4.2% | pass, 4.3% | pass, 5.1% |
+| RC correlation | 8% per layer | pass, 6 layers within 8% | pass, 6 layers within 8% | pass, 6 layers within 8% |
+| Stage margins | 95% of 1,000 endpoints | placement 121 ps and tree 72 ps (set from run 019) confirmed: 98.6% and 98.5% met, 68.7 and 44.7 ps needed (run 024: 69.2 and 47.9; run 025 as run 027) | not applicable: placement and tree are release 1.0's | confirmed: 98.1% and 97.7% met, 79.7 and 45.1 ps needed |
+| Clock tree at SS (own report) | (report) | flops within 47.8 ps after the tree, 79.5 ps on the final layout; port registers within 14.4 and 46.7 ps of their mean | 79.5 ps and 46.6 ps on the final layout | flops within 25.5 ps after the tree, 68.5 ps on the final layout; port registers within 12.4 and 24.2 ps of their mean |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release
+
+**Release 1.2 is commit bfd7137**, by run 031 (`runs/031_release_1_2.rst`):
+`make final NUM_CORES=8` in a working copy whose RTL and flow files were
+b6fe505's, then at 7336c19 the new stage `make swap` and `make final`
+again on the same build, `signoff run signoff/rusel_lpd.toml --record`
+(SIGNOFF PASS, 28 passed), `make own-checks` (PASS), and at bfd7137
+`--release` (SIGNOFF PASS, 29 passed, the lock and record checks among them), `make views` and `make check-views` (pass). The
+commits after bfd7137 add only the run's record, its picture, the runs
+table and the documents. Release 1.1's ECO scripts and patch stay in `eco/`,
+outside the build and CI, and run at commit 04e989b.
+
+Release 1.2's open items are listed below.
+
+| Item | Figure | Cause |
+|---|---|---|
+| Release run from a clean clone | run 031 ran in a working copy, with `make swap` added after its first sign-off (setup -5.3 ps at SS) | a clean clone of 4fc31b3 (run 032) gave the same databases as run 031 through the clock tree and the same DEF and guides after global routing; it was not routed further, since two detailed routes of this block at once exceed the machine's memory |
+| ECO route DRT-1231 | 1 stop in run 031, at the SI pin of `u_egress.skid_beat[0][201]` | as in release 1.0 (ECO document, section 7.1); the retry took 42 min |
+| Router's last count after the ECO route | 627 markers in run 031 | as in release 1.0 (ECO document, section 7.2); sign-off's routing check counts 0 |
+| Swap margin | 10 ps at SS against the flow's extraction | the flow's extraction gave sign-off's -5.3 ps on the one path swapped; other paths were not compared |
+| Snapshot read after an APB reset | its wait for the link copy is not shown to be needed | on release 1.1's RTL a first read of `ERR_LOG` completed after the refresh in every case tried, so `first_access` cannot tell that part of the mend from release 1.1's behaviour |
+| Bench gap | not simulated | an APB reset that cuts an access short |
+| Integration notes | sections 4, 5 and 8 give release 1.0's tables (run 027) | run 031's integration report is summarized in section 13 of the notes; its full tables were not copied into sections 4 and 5 |
 
 **Release 1.0 is commit 4a3dc6d**, by run 027 (`runs/027_release.rst`): one
 `make signoff NUM_CORES=8` from a clean clone of it, which gave SIGNOFF PASS
@@ -98,12 +131,13 @@ Release 1.1's open items are listed below.
 |---|---|---|
 | Identity on two clean clones | one clone (run 028), identity check PASS | a second clean clone in another folder was not built: release 1.0's database takes about 5 h at 8 threads, and two detailed routes of this block at once exceed the machine's memory |
 | Release run in stages | the ECO's stages of run 028 ran at five commits between ad77f2b and 969a4af | the stages were run as their scripts were fixed; the scripts of each stage did not change after it ran, apart from the repair cells' prefix and the summary (`runs/028_release_base.rst`) |
-| Local check of the ECO's routes | 5 markers in the areas around the new cells that release 1.0 lacks, after each route | the router's checker gives markers that depend on the box it is given (ECO document, section 4.3); they are listed and do not fail the stage; sign-off's routing check counts 0 |
+| Local check of the ECO's routes | 5 markers in the areas around the new cells that release 1.0 lacks, after each route, not classified | at the scripts of run 028 no new marker failed the stage; the check now fails on any new marker outside the classes measured to depend on the checker's box (ECO document, sections 4.1 and 4.3), and whether run 028's five fall in them is not known, since their marker files were not kept; sign-off's routing check counts 0 |
 | Bounds of the ECO's goals | derived from a patch of 144 cells; the present patch has 171 and the route releases nets | measured figures lie inside the bounds (183 cells added, 596 nets rerouted against 696); the derivation was not redone |
 | Port timing of the ECO's layout | not written | `make eco-integration-report` was not run; section 5 of the integration notes holds release 1.0's figures |
 | Bench gaps | not simulated | an APB reset that cuts a `CHECK_CTRL` write short; writes in every APB cycle up to `rx_active` after a link reset (verification plan, section 6.3) |
 
-Release 1.0's open items, with `signoff/pending` empty:
+Release 1.0's open items, with `signoff/pending` empty. The supply points
+and the SRAM views hold for release 1.2 as well.
 
 | Item | Figure | Cause |
 |---|---|---|
@@ -122,7 +156,7 @@ Release 1.0's open items, with `signoff/pending` empty:
 - `doc/checks.rst`: the project's own checks
 - `doc/integration.rst`: integration notes
 - `doc/flow.rst`: the implementation flow, floorplan and settings
-- `doc/eco.rst`: release 1.1, the functional ECO on release 1.0's layout
+- `doc/eco.rst`: release 1.1, the functional ECO on release 1.0's layout (run at 04e989b)
 - `model/README.rst`: the Murphi models of the tag tracker
 
 ## Tools
@@ -144,18 +178,14 @@ then the flow's constraint and supply checks and `signoff run --early` on the
 placed database side by side, and the floorplan and scan check (`make
 ci-flow`). Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco` (timing ECO on the routed database; where it fails the flow goes on without it and `make signoff` exits non-zero), `make final`, `make views` (hand-off views: GDS, LEF, netlists, pin order, SPEF, Liberty per corner, SDC per mode and a manifest; built and checked on run 027's final layout), `make check-views` (the views against the final database), `make integration-report` (clock insertion delay and port timing per corner for the integration notes, from the final layout and sign-off's SPEF), `make bump-sites` (the supply bumps of the sign-off configuration), `make clock-report` (insertion delay and skew of `link_clk`), `make own-checks` (the project's
-own checks of `doc/checks.rst`), `make model` (the Murphi models), and for
-release 1.1: `make base` (release 1.0's database from a clean build and `make
-check-identity`, which holds it to run 027's layout), `make eco-source`,
-`make eco-synth`, `make eco-diff`, `make eco-logic`, `make eco-logic-check`,
-`make eco-place`, `make eco-route`, `make eco-repair`, `make eco-finish` and
-`make eco-summary` (the ECO stages of `doc/eco.rst`, `make eco1` for all of
-them), `make eco-own-checks`, `make eco-views`, `make eco-check-views` and
-`make eco-integration-report` (release 1.0's targets on the ECO's layout), `make signoff` (`make base`, then `make
-signoff-resume`: the ECO, sign-off of `signoff/rusel_lpd_eco1.toml` and the
-own checks that apply; a run may break after `make base` with the build
-kept) and `make signoff-base` (release 1.0's own sign-off).
+`make eco` (timing ECO on the routed database; where it fails the flow goes on without it and `make signoff` exits non-zero), `make swap` (SLVT flavours for the cells of the last setup misses, no wire changed), `make final`, `make signoff` (the whole flow, then `signoff run signoff/rusel_lpd.toml --record` and the own checks), `make views` (hand-off views: GDS, LEF, netlists, pin order, SPEF, Liberty per corner, SDC per mode and a manifest), `make check-views` (the views against the final database), `make integration-report` (clock insertion delay and port timing per corner for the integration notes, from the final layout and sign-off's SPEF), `make bump-sites` (the supply bumps of the sign-off configuration), `make clock-report` (insertion delay and skew of `link_clk`), `make own-checks` (the project's
+own checks of `doc/checks.rst`) and `make model` (the Murphi models).
+
+Release 1.1's functional ECO on release 1.0's layout (`eco/`,
+`signoff/rusel_lpd_eco1.toml`, `doc/eco.rst`) is outside the build and CI.
+Its targets (`make base`, `make check-identity`, `make eco1` and the stages
+and checks of `doc/eco.rst`) run at commit 04e989b, whose `rtl/` and `tb/`
+are release 1.0's.
 
 Where `signoff` cannot serve a check, the item stays open in
 `signoff/pending` with a reason that starts with 'tool:', and the project's
