@@ -11,9 +11,11 @@ hard block with 22 SRAM macros inside. This note gives what the chip level
 must provide and may rely on. Port behaviour is in the Rusel-LPD Interface
 Specification.
 
-The figures of Sections 4 to 11 come from run 027, the release run: one
-``make signoff`` from a clean clone of 4a3dc6d, which passed sign-off in
-both modes (SIGNOFF PASS). Clock and port figures are written by ``make
+The figures of Sections 4, 5 and 8 come from run 031, release 1.2's
+layout, which passed sign-off in both modes (SIGNOFF PASS). Those of
+Sections 6, 7 and 9 to 11 come from run 027, release 1.0's release run (one
+``make signoff`` from a clean clone of 4a3dc6d); Section 13 compares the
+two. Clock and port figures are written by ``make
 integration-report`` (``scripts/integration_timing.tcl`` and
 ``scripts/integration_report.tcl``), with the sign-off parasitics of each
 corner and the committed constraints, one session per corner and mode.
@@ -73,29 +75,28 @@ The delay is counted from the clock pin, which is driven by
 between the early and late arrival, so the 5% derate of sign-off is taken
 out. The SRAM clock pins hang on the register tree of ``link_clk`` and see
 the same insertion delay as the flops around them. The delay at each corner
-of run 027 is listed below, in ps.
+of run 031 (release 1.2) is listed below, in ps.
 
 ============  ======  ===================  =====  ======  ======  ======  ======
 Clock         Corner  Sinks                Pins   Min     Mean    Max     Spread
 ============  ======  ===================  =====  ======  ======  ======  ======
-``link_clk``  SS      registers            7,699  297.0   322.0   371.9   74.8
-``link_clk``  SS      SRAM clock pins      40     297.4   315.5   353.9   56.4
-``link_clk``  TT      registers            7,699  220.8   241.1   285.0   64.2
-``link_clk``  TT      SRAM clock pins      40     219.4   234.1   264.2   44.7
-``link_clk``  FF      registers            7,699  177.5   195.4   239.1   61.6
-``link_clk``  FF      SRAM clock pins      40     175.4   188.0   213.0   37.6
-``apb_pclk``  SS      registers            119    103.6   105.1   107.4   3.8
-``apb_pclk``  TT      registers            119    76.2    77.6    79.4    3.2
-``apb_pclk``  FF      registers            119    60.5    61.9    63.4    2.9
+``link_clk``  SS      registers            7,700  305.2   327.5   367.3   62.1
+``link_clk``  SS      SRAM clock pins      40     306.4   327.1   350.3   43.8
+``link_clk``  TT      registers            7,700  223.9   245.5   284.2   60.3
+``link_clk``  TT      SRAM clock pins      40     223.5   241.8   261.3   37.8
+``link_clk``  FF      registers            7,700  175.0   198.9   237.3   62.3
+``link_clk``  FF      SRAM clock pins      40     176.2   192.8   210.1   33.9
+``apb_pclk``  SS      registers            121    99.6    101.8   103.9   4.3
+``apb_pclk``  TT      registers            121    73.2    75.0    76.6    3.3
+``apb_pclk``  FF      registers            121    58.3    59.8    61.3    3.0
 ============  ======  ===================  =====  ======  ======  ======  ======
 
 Registers include the four reset synchronizer flops and leave out the 60
 clock gates. The mean register arrival is the reference of the port budgets
-in Section 3, and sign-off reports the same means (322.0, 241.1 and 195.4 ps
+in Section 3, and sign-off reports the same means (327.5, 245.5 and 198.9 ps
 for ``link_clk``). The spread covers every register. The registers next to the
-ports lie within 46.2 ps of the mean at SS by sign-off's port skew, against
-its limit of 47.05 ps, so the port budgets of Section 3 leave little room
-for a later change of the block's tree.
+ports lie within 24.0 ps of the mean by sign-off's port skew, against its
+limit of 47.05 ps.
 
 The pin net of ``link_clk`` runs from the pin to the first two tree buffers.
 The table below gives its load and the arrival at those
@@ -106,12 +107,12 @@ this part of the insertion delay only.
 ============  ======  ==============  ======================
 Clock         Corner  Pin load (fF)   At the first buffers
 ============  ======  ==============  ======================
-``link_clk``  SS      16.35 to 16.76  34.7 to 35.7 ps
-``link_clk``  TT      16.48 to 16.88  27.6 to 28.6 ps
-``link_clk``  FF      16.66 to 17.07  24.0 to 25.1 ps
-``apb_pclk``  SS      4.92 to 5.13    10.0 ps
-``apb_pclk``  TT      4.98 to 5.19    7.4 ps
-``apb_pclk``  FF      5.08 to 5.28    5.9 ps
+``link_clk``  SS      15.36 to 15.71  33.5 to 34.5 ps
+``link_clk``  TT      15.46 to 15.80  26.8 to 27.8 ps
+``link_clk``  FF      15.60 to 15.94  23.3 to 24.4 ps
+``apb_pclk``  SS      4.09 to 4.29    8.2 ps
+``apb_pclk``  TT      4.15 to 4.35    6.2 ps
+``apb_pclk``  FF      4.24 to 4.45    4.9 ps
 ============  ======  ==============  ======================
 
 5. Port timing
@@ -125,7 +126,7 @@ follows:
 
 * The setup requirement is how long before the capturing edge an input must
   arrive. It is negative where the input may arrive after the edge at the
-  pin, because the edge reaches the registers about 322 ps later at SS.
+  pin, because the edge reaches the registers about 328 ps later at SS.
 * The hold requirement is how long after the edge an input must stay.
 * Clock to output is how long after the launching edge an output switches,
   at most (max) and at least (min).
@@ -133,69 +134,70 @@ follows:
 The budget column gives the same quantity as the budget in Section 3 leaves
 it. Budgets count from the mean register arrival of Section 4, so they move
 with the corner. The slack is the worst of the interface. On run 027 each
-equals, to the 0.1 ps shown, the worst slack that sign-off's timing lists
+equaled, to the 0.1 ps shown, the worst slack that sign-off's timing lists
 for a path from or to that interface's ports in the same mode and corner.
+That comparison was not repeated on run 031, whose figures are given here.
 
-The inputs of run 027 are listed below. The scan inputs are timed in
+The inputs of run 031 are listed below. The scan inputs are timed in
 ``shift`` at 100 MHz, the only mode in which they carry data.
 
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 Interface                 Clock         Corner  Ports  Setup    Budget    Slack     Hold     Budget   Slack
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
-link layer (``rx_``)      ``link_clk``  SS      258    -85.9    216.3     302.2     253.7    299.4    45.6
-                                        TT             -78.6    304.0     382.7     201.5    225.3    23.8
-                                        FF             -69.7    352.5     422.2     172.8    182.2    9.4
-allocation (``alloc_``)   ``link_clk``  SS      26     -83.5    126.3     209.8     238.7    299.4    60.7
-                                        TT             -79.2    214.0     293.3     195.5    225.3    29.9
-                                        FF             -72.6    262.5     335.1     173.0    182.2    9.2
-fabric (``fab_``)         ``link_clk``  SS      1      147.5    176.3     28.8      241.6    299.4    57.7
-                                        TT             113.8    264.0     150.2     191.6    225.3    33.7
-                                        FF             100.6    312.5     212.0     165.1    182.2    17.1
-APB (``apb_``)            ``apb_pclk``  SS      20     320.2    5,386.5   5,066.2   58.5     96.8     38.2
-                                        TT             308.3    5,416.4   5,108.1   50.8     71.6     20.8
-                                        FF             302.9    5,433.6   5,130.7   46.9     57.3     10.4
-scan, chains 0 to 14      ``link_clk``  SS      15     -51.9    5,155.3   5,207.2   287.5    299.4    11.8
-                                        TT             -27.0    5,243.0   5,270.0   209.6    225.3    15.7
-                                        FF             -12.6    5,291.5   5,304.1   170.3    182.2    11.9
-scan, chain 15            ``apb_pclk``  SS      1      315.3    5,386.5   5,071.1   43.6     96.8     53.1
-                                        TT             306.2    5,416.4   5,110.2   41.5     71.6     30.1
-                                        FF             301.3    5,433.6   5,132.4   38.4     57.3     18.9
+link layer (``rx_``)      ``link_clk``  SS      258    -87.8    211.2     299.0     258.2    305.2    47.0
+                                        TT             -80.4    298.9     379.3     205.2    228.8    23.6
+                                        FF             -71.8    348.4     420.2     175.8    185.3    9.4
+allocation (``alloc_``)   ``link_clk``  SS      26     -93.5    121.2     214.7     242.2    305.2    63.0
+                                        TT             -85.3    208.9     294.2     197.8    228.8    31.1
+                                        FF             -75.9    258.4     334.3     174.9    185.3    10.3
+fabric (``fab_``)         ``link_clk``  SS      1      131.5    171.2     39.7      260.7    305.2    44.5
+                                        TT             102.6    258.9     156.3     203.2    228.8    25.6
+                                        FF             102.9    308.4     205.5     172.6    185.3    12.7
+APB (``apb_``)            ``apb_pclk``  SS      20     326.5    5,389.9   5,063.5   57.5     93.5     36.0
+                                        TT             312.6    5,419.2   5,106.6   47.1     69.1     22.1
+                                        FF             305.8    5,435.8   5,130.0   44.3     55.4     11.1
+scan, chains 0 to 14      ``link_clk``  SS      15     -111.6   5,150.2   5,261.8   292.6    305.2    12.6
+                                        TT             -81.0    5,237.9   5,318.9   216.6    228.8    12.2
+                                        FF             -62.8    5,287.4   5,350.2   174.8    185.3    10.4
+scan, chain 15            ``apb_pclk``  SS      1      316.6    5,389.9   5,073.4   41.1     93.5     52.4
+                                        TT             307.5    5,419.2   5,111.7   40.1     69.1     29.1
+                                        FF             301.8    5,435.8   5,134.1   37.1     55.4     18.3
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 
 Every interface meets its budgets at every corner. ``fab_ready`` has the
-least setup slack, 28.8 ps at SS, because it also drives the skid control
-of the egress registers. The link-clock scan inputs need 287.5 ps of hold
-at SS, within their budget of 299.4 ps, so the test controller must keep
-``scan_in[14:0]`` stable for at least 288 ps after each rising edge of
+least setup slack, 39.7 ps at SS, because it also drives the skid control
+of the egress registers. The link-clock scan inputs need 292.6 ps of hold
+at SS, within their budget of 305.2 ps, so the test controller must keep
+``scan_in[14:0]`` stable for at least 293 ps after each rising edge of
 ``link_clk`` at the pin (Section 8). The APB inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:7]`` reach no register and have no
 requirement.
 
-The outputs of run 027 are listed below. "Allowed" is the longest clock to
+The outputs of run 031 are listed below. "Allowed" is the longest clock to
 output that the budget allows, and "needed" the shortest that it needs for
 the receiver's hold.
 
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 Interface                 Clock         Corner  Ports  Max      Allowed   Slack     Min      Needed   Slack
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
-link layer (``rx_``)      ``link_clk``  SS      4      530.6    875.7     345.1     402.9    307.4    95.5
-                                        TT             381.4    788.0     406.5     297.4    233.3    64.1
-                                        FF             297.5    739.5     442.0     236.2    190.2    46.0
-allocation (``alloc_``)   ``link_clk``  SS      1      516.1    785.7     269.7     448.3    307.4    141.0
-                                        TT             378.9    698.0     319.1     329.9    233.3    96.6
-                                        FF             300.7    649.5     348.8     262.1    190.2    71.8
-fabric (``fab_``)         ``link_clk``  SS      380    580.7    835.7     255.0     401.2    307.4    93.9
-                                        TT             419.6    748.0     328.3     300.9    233.3    67.6
-                                        FF             328.0    699.5     371.5     243.4    190.2    53.1
-APB (``apb_``)            ``apb_pclk``  SS      35     275.8    5,313.5   5,037.7   201.4    104.8    96.6
-                                        TT             194.3    5,283.6   5,089.2   144.4    79.6     64.8
-                                        FF             147.4    5,266.4   5,119.0   110.9    65.3     45.6
-scan, chains 0 to 14      ``link_clk``  SS      15     633.8    5,814.7   5,180.9   412.6    307.4    105.3
-                                        TT             472.7    5,727.0   5,254.2   299.7    233.3    66.4
-                                        FF             380.5    5,678.5   5,298.0   235.4    190.2    45.1
-scan, chain 15            ``apb_pclk``  SS      1      269.9    5,313.5   5,043.7   232.4    104.8    127.7
-                                        TT             190.7    5,283.6   5,092.9   165.4    79.6     85.8
-                                        FF             145.2    5,266.4   5,121.2   126.3    65.3     60.9
+link layer (``rx_``)      ``link_clk``  SS      4      555.5    880.8     325.3     407.7    313.2    94.5
+                                        TT             400.4    793.1     392.7     301.1    236.8    64.3
+                                        FF             312.6    743.6     431.0     239.3    193.3    46.1
+allocation (``alloc_``)   ``link_clk``  SS      1      502.9    790.8     287.9     431.4    313.2    118.2
+                                        TT             372.1    703.1     331.0     322.2    236.8    85.4
+                                        FF             298.5    653.6     355.1     259.2    193.3    65.9
+fabric (``fab_``)         ``link_clk``  SS      380    561.2    840.8     279.6     410.4    313.2    97.2
+                                        TT             409.0    753.1     344.1     303.4    236.8    66.6
+                                        FF             320.2    703.6     383.4     242.0    193.3    48.7
+APB (``apb_``)            ``apb_pclk``  SS      35     269.6    5,310.1   5,040.5   199.4    101.5    97.9
+                                        TT             189.8    5,280.8   5,091.0   142.9    77.1     65.8
+                                        FF             143.8    5,264.2   5,120.4   110.4    63.4     47.0
+scan, chains 0 to 14      ``link_clk``  SS      15     659.7    5,819.8   5,160.1   443.7    313.2    130.5
+                                        TT             491.4    5,732.1   5,240.7   326.8    236.8    90.0
+                                        FF             394.2    5,682.6   5,288.4   259.1    193.3    65.8
+scan, chain 15            ``apb_pclk``  SS      1      261.3    5,310.1   5,048.7   227.0    101.5    125.5
+                                        TT             185.1    5,280.8   5,095.7   161.8    77.1     84.6
+                                        FF             141.8    5,264.2   5,122.4   124.2    63.4     60.7
 ========================  ============  ======  =====  =======  ========  ========  =======  =======  =======
 
 ``fab_header[127:120]`` are tied to zero and have no clock to output.
@@ -319,14 +321,14 @@ The block has 16 full-scan chains, stitched by placement and split by clock
 domain, so no chain crosses domains and none needs a lockup latch (Rusel-LPD
 Flow Description, Section 5, Scan). Every flop is in a chain except the four
 reset synchronizer flops (``u_link_reset_sync`` and ``u_apb_reset_sync``,
-both stages). The chains of run 027 are listed below.
+both stages). The chains of run 031 (release 1.2) are listed below.
 
 =========  ============  ======================================  =====  ==========
 Chains     Clock         Ports                                   Flops  Output
 =========  ============  ======================================  =====  ==========
 0 to 13    ``link_clk``  ``scan_in[13:0]``, ``scan_out[13:0]``   514    as shifted
-14         ``link_clk``  ``scan_in[14]``, ``scan_out[14]``       501    complement
-15         ``apb_pclk``  ``scan_in[15]``, ``scan_out[15]``       117    complement
+14         ``link_clk``  ``scan_in[14]``, ``scan_out[14]``       502    as shifted
+15         ``apb_pclk``  ``scan_in[15]``, ``scan_out[15]``       119    complement
 =========  ============  ======================================  =====  ==========
 
 QN drives the next SI, so every stage inverts, and a chain of odd length
@@ -352,9 +354,9 @@ Port                               ``func``                      ``shift``
 
 In ``shift`` every port has a budget of 4.5 ns. Section 5 gives the figures
 at the pin. Over the three corners ``scan_in[14:0]`` must be stable from
-13 ps until 288 ps after each rising edge of ``link_clk``, so it
-should change near the falling edge. ``scan_out[14:0]`` is valid from 634 ps
-after a rising edge at SS until 235 ps after the next one at FF.
+63 ps until 293 ps after each rising edge of ``link_clk``, so it
+should change near the falling edge. ``scan_out[14:0]`` is valid from 660 ps
+after a rising edge at SS until 259 ps after the next one at FF.
 
 ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so
 their own paths are not timed, and the controller changes them only while
@@ -654,19 +656,10 @@ states.
 13.2 Scan chains
 ----------------
 
-The chains of run 031 are listed below. They are stitched by placement, as
-in release 1.0, so the order of the flops along each chain differs from
-release 1.0's.
-
-=========  ============  ======================================  =====  ==========
-Chains     Clock         Ports                                   Flops  Output
-=========  ============  ======================================  =====  ==========
-0 to 13    ``link_clk``  ``scan_in[13:0]``, ``scan_out[13:0]``   514    as shifted
-14         ``link_clk``  ``scan_in[14]``, ``scan_out[14]``       502    as shifted
-15         ``apb_pclk``  ``scan_in[15]``, ``scan_out[15]``       119    complement
-=========  ============  ======================================  =====  ==========
-
-A load of the longest chain still takes 514 cycles.
+The chains are stitched by placement, as in release 1.0, so the order of
+the flops along each chain differs from release 1.0's and from release
+1.1's, and chain 14 now has an even length (Section 8). A load of the
+longest chain still takes 514 cycles.
 
 13.3 Timing and clocks
 ----------------------
@@ -686,8 +679,5 @@ Port registers, worst from mean, SS (ps)    46.7          24.2
 Clock-pin slew, SS (ps)                     53.1          54.8
 ==========================================  ============  ============
 
-Sections 4, 5 and 8 give release 1.0's tables (run 027). On run 031's
-layout ``make integration-report`` gave every interface positive slack at
-every corner, the least being 39.7 ps of setup at SS on ``fab_ready`` and
-9.4 ps of hold at FF on the ``rx_`` inputs. The mean register arrival of
-``link_clk`` is 327.5 ps at SS, 245.5 ps at TT and 198.9 ps at FF.
+Sections 4, 5 and 8 give run 031's figures, from ``make integration-report``
+on its final layout with sign-off's SPEF.

@@ -177,7 +177,8 @@ files.
 positive slack at every corner. The least are 39.7 ps of setup at SS on
 ``fab_ready`` (release 1.0: 28.8 ps) and 9.4 ps of hold at FF on the
 ``rx_`` inputs. The mean register arrival of ``link_clk`` is 327.5 ps at
-SS, 245.5 ps at TT and 198.9 ps at FF.
+SS, 245.5 ps at TT and 198.9 ps at FF. Its tables are those of the
+integration notes, sections 4 and 5.
 
 6. Layout
 =========

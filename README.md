@@ -103,7 +103,7 @@ Release 1.2's open items are listed below.
 | Swap margin | 10 ps at SS against the flow's extraction | the flow's extraction gave sign-off's -5.3 ps on the one path swapped; other paths were not compared |
 | Snapshot read after an APB reset | its wait for the link copy is not shown to be needed | on release 1.1's RTL a first read of `ERR_LOG` completed after the refresh in every case tried, so `first_access` cannot tell that part of the mend from release 1.1's behaviour |
 | Bench gap | not simulated | an APB reset that cuts an access short |
-| Integration notes | sections 4, 5 and 8 give release 1.0's tables (run 027) | run 031's integration report is summarized in section 13 of the notes; its full tables were not copied into sections 4 and 5 |
+| Integration notes | sections 6, 7 and 9 to 11 give release 1.0's figures (run 027) | reset counts, static drop, power split and the views' own figures were not written again for run 031; its clock, port and scan figures are in sections 4, 5 and 8 |
 
 **Release 1.0 is commit 4a3dc6d**, by run 027 (`runs/027_release.rst`): one
 `make signoff NUM_CORES=8` from a clean clone of it, which gave SIGNOFF PASS
