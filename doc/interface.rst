@@ -426,5 +426,5 @@ its last header slot or earlier, while the headers, passed or dropped, and the
 beats offered to the fabric stay within one a cycle, so that no header waits
 behind another packet. A dropped header takes one egress cycle, as a
 header-only packet does, so a header waits behind dropped headers although no
-beat is offered for them. With one dropped header ahead, a header alone in
-its flit leaves in 8 cycles.
+beat is offered for them. A header alone in its flit after a flit whose
+second header is dropped leaves in 8 cycles.
