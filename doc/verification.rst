@@ -356,6 +356,12 @@ checked against the specification.
   excludes only a beat that is offered and not taken.
 * The latency of 7 and 8 cycles is checked exactly only for headers paced so
   that the egress is free when they are due.
+* The latency test sends only headers that pass, and its model moves the
+  egress on for passed headers alone. A header alone in its flit after a
+  flit whose second header is dropped, which leaves in 8 cycles, is
+  therefore not checked by it. The burst test's model gives every dropped
+  header one egress cycle, but whether its stimulus holds that pattern was
+  not measured.
 
 5. Results
 ==========
