@@ -1001,3 +1001,16 @@ flow's extraction gave the same -5.3 ps as sign-off's. Twelve cells of the
 path were swapped in one round (four buffers and eight gates), which gave
 +18.5 ps at SS and left hold at FF at +5.2 ps. The hold check failed, as it
 should, on the routed database before the timing ECO (-6.8 ps at FF).
+
+On run 031 the flow's extraction equals sign-off's. ``5_5_swap_in.spef``
+differs from sign-off's ``SS.spef`` only in its date line and in the masters
+of the twelve swapped cells, with every resistance, capacitance and coupling
+value the same on all 46,751 nets, and sign-off's SS, TT and FF files are
+one file. Timed with either file under one set-up (the one of
+``flow/vt_swap.tcl``), the final database gave the same setup slack at SS on
+all 18,958 endpoints and the same hold slack at SS and FF on all 18,967, and
+those slacks equalled sign-off's own to its rounding of 1 fs. The margin of
+10 ps is therefore a guard band for the round of swaps itself, not an
+allowance for extraction. The match holds only while the layer file that
+``flow/tech_setup.tcl`` writes (``set_rc.tcl``) gives the database
+sign-off's via resistances on V1 to V8, since signal nets use no V9.
