@@ -11,12 +11,12 @@ hard block with 22 SRAM macros inside. This note gives what the chip level
 must provide and may rely on. Port behaviour is in the Rusel-LPD Interface
 Specification.
 
-The figures of Sections 4, 5 and 8 come from run 031, release 1.2's
-layout, which passed sign-off in both modes (SIGNOFF PASS). Those of
-Sections 6, 7 and 9 to 11 come from run 027, release 1.0's release run (one
-``make signoff`` from a clean clone of 4a3dc6d); Section 13 compares the
-two. Clock and port figures are written by ``make
-integration-report`` (``scripts/integration_timing.tcl`` and
+The figures of Sections 4 to 11 come from run 031, release 1.2's layout,
+which passed sign-off in both modes (SIGNOFF PASS). The few that were not
+measured again on it are named in the text as those of run 027, release
+1.0's release run (one ``make signoff`` from a clean clone of 4a3dc6d).
+Section 13 compares the two releases. Clock and port figures are written by
+``make integration-report`` (``scripts/integration_timing.tcl`` and
 ``scripts/integration_report.tcl``), with the sign-off parasitics of each
 corner and the committed constraints, one session per corner and mode.
 
@@ -209,7 +209,7 @@ Each domain can be reset alone, and the other goes on running. What the
 ports show is specified in the Rusel-LPD Interface Specification, Section 5
 (Resets). Both resets are asserted asynchronously and released through a
 two-flop synchronizer of their own clock (Rusel-LPD Block Specification,
-Section 7.2, Resets). The testbench of run 027 reset
+Section 7.2, Resets). The testbench of run 031 reset
 each domain alone in mid-traffic, with APB resets down to 2 APB cycles and
 link resets of 2 to 92 cycles inside APB resets, and made an access in the
 first cycle after each.
@@ -238,7 +238,7 @@ Link layer                             holds 16 header and 512 line credits from
                                        rise of ``rx_active``, and may send in that cycle
 =====================================  =================================================
 
-In run 027's testbench ``rx_active`` rose 131 cycles after every link reset
+In run 031's testbench ``rx_active`` rose 131 cycles after every link reset
 in mid-traffic. At start-up, with ``apb_presetn`` released 3 APB cycles and
 ``link_rst_n`` 24 link cycles after time zero, it rose after 148 cycles,
 because the fetch waited for the APB domain. After link resets that ended
@@ -263,11 +263,11 @@ and 3 link cycles after it do. Between the two, either can happen.
 
 The block's supply pins are its M9 straps, 1.5 um wide at a 5 um pitch,
 vertical, with M8 straps of the same size across them (Rusel-LPD Flow
-Description, Section 4, Power grid). The static drop of run 027 was analyzed
+Description, Section 4, Power grid). The static drop of run 031 was analyzed
 at TT (0.7 V) with the activity of the testbench's sustained workload, from
-24 supply points for each rail, each a 2 um square on M9. The points lie on a
-40 um grid of four rows and six columns where an M9 and an M8 strap of their
-rail cross, as listed below.
+24 supply points for each rail, each a 1.5 um square on M9. The points lie
+on a 40 um grid of four rows and six columns where an M9 and an M8 strap of
+their rail cross, as listed below.
 
 ======  ============================================  =================================
 Rail    Columns, x (um)                               Rows, y (um)
@@ -281,7 +281,7 @@ more densely. The points at (206.5, 131.77) on VDD and (224.0, 129.27) on
 VSS lie over the keep-out of Section 9, where the M9 straps carry no pin
 shape.
 
-The drop of run 027 on each rail is listed below. The limit is the
+The drop of run 031 on each rail is listed below. The limit is the
 specification's 2.5% for the block alone, and the chip's own drop adds to it.
 
 ======  ============  ======  ==========================================
@@ -295,23 +295,23 @@ Sign-off adds the specification's macro power of 1.5 mW for each
 ``fakeregfile_128x64`` and 2.5 mW for each ``fakeram_256x128`` to the
 macros' own Liberty power, where the specification assumes those figures to
 be the macros' whole power. The power and drop of sign-off are therefore
-pessimistic against the specification. The power of run 027 is split below
+pessimistic against the specification. The power of run 031 is split below
 both ways.
 
 ================================  =======================  ==========================
 Part                              Sign-off (mW)            Specification's macro
                                                            power (mW)
 ================================  =======================  ==========================
-Standard cells                    22.3                     22.3
+Standard cells                    21.8                     21.8
 18 ``fakeregfile_128x64``         105.2 Liberty + 27.0     27.0
 4 ``fakeram_256x128``             12.1 Liberty + 10.0      10.0
-Block                             176.7                    59.3
+Block                             176.1                    58.8
 ================================  =======================  ==========================
 
 No drop analysis was run with the specification's macro power. Every current
 is then at most the one of sign-off, and the grid is linear, so the drop of
 sign-off bounds it on both rails. Scaled by total power, it would be about
-4.3 mV (0.61%) on VDD and 4.5 mV (0.65%) on VSS. This is an estimate, and
+4.3 mV (0.61%) on VDD and 4.5 mV (0.64%) on VSS. This is an estimate, and
 the share of the worst points, which lie at tag SRAMs, may differ.
 
 8. Scan
@@ -397,7 +397,7 @@ Internal setup and hold at SS and FF           every path through an SRAM arc, t
                                                read-modify-write loop among them
 Insertion delay at the SRAM clock pins         the pins' input capacitance only; the delay is
 (Section 4)                                    that of the standard-cell buffers
-Power and static drop (Section 7)              117.3 mW of SRAM Liberty power in run 027, two
+Power and static drop (Section 7)              117.3 mW of SRAM Liberty power in run 031, two
                                                thirds of the sign-off total
 =============================================  =====================================================
 
@@ -434,16 +434,18 @@ them is an estimate.
 11.1 Abstract, netlists and pins
 --------------------------------
 
-On run 027's database the abstract is a ``BLOCK`` of 226.53 by 141.48 um. Signal pins are
-0.2 um long at the die edge, on M4 along the west and east edges and on M5
-along the north and south edges, in the order of section 3.4 of the Rusel-LPD
-Flow Description. The supply pins are the M9 straps, 1.5 um wide at a 5 um
+On run 031's database the abstract is a ``BLOCK`` of 226.53 by 141.48 um.
+Signal pins are 0.2 um long at the die edge, on M4 along the west and east
+edges and on M5 along the north and south edges, in the order of section
+3.4 of the Rusel-LPD Flow Description. The supply pins are the M9 straps, 1.5 um wide at a 5 um
 pitch with 44 straps for VDD and 45 for VSS. The obstructions are listed below.
 
 =========  ==================================================================
 Layers     Obstruction
 =========  ==================================================================
 M1 to M8   the whole block, pins included, as OpenROAD writes an abstract
+LVTN to    the whole block on each of the six threshold-voltage implant
+SLVTP      layers, as OpenROAD writes an abstract
 M1 to M6   the keep-out (x 198.234 to 226.53, y 113.13 to 141.48 um) once
            more, by name, since it is reserved for the chip's process and
            voltage monitor
@@ -451,7 +453,7 @@ M9         only the parts of the supply straps inside the keep-out, which
            carry no pin, so that the chip can land on every pin
 =========  ==================================================================
 
-The final netlist leaves out every cell without a signal pin. On run 027's
+The final netlist leaves out every cell without a signal pin. On run 031's
 database it equals the flow's ``6_final.v``. The LVS netlist keeps the taps,
 decaps and fillers, since they stand in the layout. In the pin file, order
 counts from 1 at the south end of the west and east edges and at the west
@@ -470,26 +472,26 @@ uncertainty, and the chip must add the block's share of OCV itself. Their
 clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which give the insertion delay that the chip's tree must allow for.
 
-The table below gives three port arcs of the views of run 027, rise and fall
+The table below gives three port arcs of the views of run 031, rise and fall
 in ps, as ``make check-views`` read them: at each corner the ``rx_`` input
 with the largest setup arc, the ``alloc_`` input with the largest hold arc,
 and ``fab_valid``, whose clock-to-output is read at the specification's load
 of 5 fF. Each equals the block's own timing without OCV to 0.01 ps. The
 same arcs with the 5% OCV derates of the constraints were not timed on run
-027.
+031.
 
-=====================================  =================  =================  =================
-Arc                                    SS                 TT                 FF
-=====================================  =================  =================  =================
-``rx_`` setup (``rx_data[160]`` at     -133.1 / -119.5    -117.5 / -114.7    -105.5 / -106.3
-SS and TT, ``rx_data[54]`` at FF)
-``alloc_`` hold (``alloc_tag[7]`` at   183.6 / 187.2      153.8 / 160.1      137.4 / 144.4
-SS and TT, ``alloc_bytes[6]`` at FF)
-``fab_valid`` clock-to-output          464.2 / 460.1      344.8 / 343.9      275.4 / 275.9
-=====================================  =================  =================  =================
+========================================  =================  =================  =================
+Arc                                       SS                 TT                 FF
+========================================  =================  =================  =================
+``rx_`` setup (``rx_data[174]`` at        -136.7 / -124.2    -120.6 / -118.4    -109.3 / -109.4
+SS and TT, ``rx_data[23]`` at FF)
+``alloc_`` hold (``alloc_bytes[4]`` at    191.7 / 188.8      157.9 / 161.8      139.6 / 146.9
+SS, ``alloc_bytes[12]`` at TT and FF)
+``fab_valid`` clock-to-output             482.0 / 479.6      356.0 / 355.5      282.3 / 282.8
+========================================  =================  =================  =================
 
 ASAP7 has one set of extraction rules, so the SS, TT and FF files are one
-extraction of the final database under three names. On run 027 it equals the
+extraction of the final database under three names. On run 031 it equals the
 sign-off extraction of that run, line for line apart from the date.
 
 11.3 Constraints
@@ -505,15 +507,15 @@ stand-alone files that mean is represented by a reference pin, the register
 clock pin nearest the mean at all three corners at once. Sign-off picks the
 nearest pin at each corner alone, so a port's figures can differ from
 sign-off's by about the offset in the table below, at most 0.5 ps. The table
-gives the reference pins of ``func`` on run 027's database, with their
+gives the reference pins of ``func`` on run 031's database, with their
 arrivals and the mean in ps.
 
-============  ============================================  ===============  ===============  ===============
-Clock         Reference pin                                 SS               TT               FF
-============  ============================================  ===============  ===============  ===============
-``link_clk``  ``u_tag_xbar.stage_header[20]$_DFF_P_/CLK``   322.2 (322.0)    240.9 (241.1)    195.6 (195.4)
-``apb_pclk``  ``u_regs.request_sent$_SDFFE_PP0P_/CLK``      105.2 (105.1)    77.6 (77.6)      61.8 (61.9)
-============  ============================================  ===============  ===============  ===============
+============  =======================================================  ===============  ===============  ===============
+Clock         Reference pin                                            SS               TT               FF
+============  =======================================================  ===============  ===============  ===============
+``link_clk``  ``u_payload_buffer.g_skid[1].entry[179]$_DFFE_PP_/CLK``  327.5 (327.5)    245.4 (245.5)    199.0 (198.9)
+``apb_pclk``  ``u_regs.u_enable.destination_data[2]$_DFFE_PP_/CLK``    101.8 (101.8)    74.9 (75.0)      59.7 (59.8)
+============  =======================================================  ===============  ===============  ===============
 
 Each file names its own pins and arrivals in its header. Clocks are
 propagated and the analysis is on-chip variation, as at sign-off.
@@ -544,9 +546,10 @@ SDC                    SDC commands only, a reason above every exception, read b
                        written out by the timer, reference pins compared by count
 =====================  ======================================================================
 
-On run 027's database every check passed, and the port arcs agreed to
-0.01 ps. Each check was seen to fail on a damaged copy of the views, as the
-table below shows.
+On run 031's database every check passed, and the port arcs agreed to
+0.01 ps. Each check was seen to fail on a damaged copy of the views of run
+027, as the table below shows. That demonstration was not repeated on run
+031, so the failures in the table are run 027's.
 
 ======================================================  ===================================================
 Damaged copy                                            Failure
@@ -566,8 +569,9 @@ reference pin renamed to one not in the design          read error (STA-0130) an
 ======================================================  ===================================================
 
 On run 027's database ``make views`` took 13.3 minutes and ``make
-check-views`` 5.0 minutes, with 4 threads, beside two sign-off runs. The GDS is copied from the flow, and neither it
-nor the netlists are checked by ``make check-views``.
+check-views`` 5.0 minutes, with 4 threads, beside two sign-off runs. These
+times were not measured again on run 031. The GDS is copied from the flow,
+and neither it nor the netlists are checked by ``make check-views``.
 
 12. Release 1.1
 ===============
@@ -628,8 +632,8 @@ Port registers, worst from mean, SS (ps)    46.7          46.6
 Clock-pin slew, SS (ps)                     53.1          53.1
 ==========================================  ============  ============
 
-The port timing of Section 5 was not written again for the ECO's layout,
-so its figures are release 1.0's.
+The port timing was not written for release 1.1's layout. Section 5 gives
+release 1.2's.
 
 13. Release 1.2
 ===============
@@ -679,5 +683,6 @@ Port registers, worst from mean, SS (ps)    46.7          24.2
 Clock-pin slew, SS (ps)                     53.1          54.8
 ==========================================  ============  ============
 
-Sections 4, 5 and 8 give run 031's figures, from ``make integration-report``
-on its final layout with sign-off's SPEF.
+Sections 4 to 11 give run 031's figures, apart from the few named there as
+run 027's. Those of Sections 4, 5 and 8 come from ``make
+integration-report`` on its final layout with sign-off's SPEF.
