@@ -42,7 +42,7 @@
       "+test=gaps",
       "+test=backpressure",
       "+test=link_reset",
-      "+test=apb_reset,first_access",
+      "+test=apb_reset,first_access,cut_access",
       "+test=apb",
       "+test=sparse",
       "+test=check_reset"

@@ -275,6 +275,9 @@ flit and allocation in the first cycle of ``rx_active``
 APB reset in mid-traffic, access in the first APB cycle after it       ``apb_reset``
 First access after an APB reset alone, failing or not, 0 to 4          ``first_access``
 APB cycles after it, and headers from its completion
+APB reset in every APB cycle of an access of each kind, alone and as   ``cut_access``
+the first access after an earlier reset, and headers from the next
+access's completion
 Slots while ``rx_active`` is low are ignored                           ``link_reset``
 Sustained 256 bits a cycle                                             ``workload``
 Two headers a cycle checked together in bursts, one header a cycle     ``conflict``
@@ -713,10 +716,11 @@ drew 14 mutants over the draws, each killed or shown equivalent.
 6.3 Not covered
 ---------------
 
-The bench never resets the APB domain during an access, so an APB reset that
-cuts a ``CHECK_CTRL`` write short (Section 5 of the Interface Specification)
-is not simulated. Writes after a link reset are placed in the reset and in the
-first APB cycle after it, not in every APB cycle up to ``rx_active``.
+An APB reset that cuts a ``CHECK_CTRL`` write short (Section 5 of the
+Interface Specification) is simulated only by the test ``cut_access`` of
+Section 7.3, on release 1.2's RTL. Writes after a link reset are placed in
+the reset and in the first APB cycle after it, not in every APB cycle up to
+``rx_active``.
 The bench itself was not run on the patched netlist. Sign-off of the ECO's
 layout ran its gate-level simulation of the final netlist and compared that
 netlist with the patched RTL, and both passed in runs 030 and 028.
@@ -727,16 +731,18 @@ netlist with the patched RTL, and both passed in runs 030 and 028.
 Release 1.2 carries release 1.1's change in ``rtl/`` and ``tb/``, and every
 APB access, a failing one and the first after an APB reset among them, waits
 until the link copy of the enables is settled (Block Specification, Section
-6). The test below drives that rule at the ports.
+6). The tests below drive that rule at the ports, the second one also
+through an APB reset that cuts an access short.
 
 7.1 Runs
 --------
 
 The APB master can hold the first access after an APB reset for a set number
-of idle cycles, and a run can name several tests separated by commas, which
-run one after the other. The bench keeps twelve runs, the most that the
-sign-off bench check takes, so the new test runs after ``apb_reset`` in the
-run ``+test=apb_reset,first_access``.
+of idle cycles, and can assert the APB reset at a chosen falling edge of an
+access, which it then drops unfinished. A run can name several tests
+separated by commas, which run one after the other. The bench keeps twelve
+runs, the most that the sign-off bench check takes, so the new tests run
+after ``apb_reset`` in the run ``+test=apb_reset,first_access,cut_access``.
 
 ==================  ===========================================================  ====================================
 Run                 Stimulus                                                     Adds
@@ -750,6 +756,16 @@ Run                 Stimulus                                                    
                     wait for the completion, then start in slot 0 of every
                     other cycle. A wait of 0 to 40 link cycles before each
                     reset moves the APB edges against the link clock
+``cut_access``      155 cases with the link running, one pass over the APB       every ``WR_REQ`` and ``RD_REQ`` from
+                    cycles of each of 16 access kinds, the odd ones as the       the completion passes and every
+                    first access after an earlier APB reset of 1 to 5 cycles     sparse ``WR_PART`` fails, else a
+                    (Section 7.3). Each case writes ``OPCODE_EN`` 0x7D, cuts     mismatch that names the case; reset
+                    the access by an APB reset of 1 to 8 cycles and queues the   values read back
+                    next access 0 to 2 APB cycles after it, with the bus held
+                    active during every other reset. 24 headers (``WR_REQ``,
+                    ``RD_REQ`` and sparse ``WR_PART`` in turn) wait for its
+                    completion, then four APB registers are read during 300
+                    cycles of traffic
 ==================  ===========================================================  ====================================
 
 7.2 Results
@@ -794,3 +810,131 @@ as a plain read does. A snapshot read started there completes with eight wait
 states, one fewer than a plain read, and none of its cases failed. On the
 release 1.2 RTL, which sends its request only after the refresh, it waits
 twelve.
+
+7.3 Accesses cut by an APB reset
+--------------------------------
+
+An APB reset can arrive while an access is in progress. The block then drops
+the access, returns the APB registers to their reset values and holds
+``apb_pready`` low. Its link copies keep the last value that reached them,
+which can be that of the cut write, until the refresh that comes before the
+first access after the reset completes (Interface Specification, Section 5).
+The ``cut_access`` test asserts ``apb_presetn`` in each APB cycle of an
+access in turn, with the link running.
+
+The APB master drops the access unfinished, as a master that is reset with
+the block would. The reset is asserted at the falling edge *n* APB cycles
+after the one that drove the setup phase. At *n* = 0 it comes with the
+setup, which the block never samples, and at *n* = 1 it falls in the setup
+cycle. Later cuts fall in the wait states and last in the cycle with
+``apb_pready`` high, whose response the master ignores. The wait states are
+those of Block Specification Section 6. An access waits in ``ACCESS_SETTLE``
+while the link copy is behind ``OPCODE_EN``, which is the case for a write of
+``OPCODE_EN`` or ``CHECK_CTRL`` and for every first access after an APB
+reset, and a snapshot read waits in ``ACCESS_SNAPSHOT`` before and after its
+request. The pass over *n* for one access ends with the first case in which
+the access completes before its cut, and that case is then an APB reset
+right after a completed access.
+
+Each case runs in the steps below.
+
+1. ``OPCODE_EN`` is written 0x7D, shown by one failing ``WR_REQ``, and
+   ``ERR_MASK`` 0x7F.
+2. Random traffic starts, with 12% failing packets, 10% sparse ``WR_PART`` and
+   ``fab_ready`` low in 2% of cycles. For the odd kinds an APB reset of 1 to 5
+   cycles comes first, and the access is queued in it, so that it is the
+   first access after that reset.
+3. The access is cut by an APB reset of 1 to 8 cycles.
+4. The next access is queued in the reset and starts 0 to 2 APB cycles after
+   it, with ``apb_psel`` and ``apb_penable`` held high during every other
+   reset. It rotates over plain reads, snapshot reads, a failing read and
+   write, and a mask write. A cut snapshot read is always followed by another
+   snapshot read, because request state that the cut leaves behind shows only
+   there.
+5. 24 headers (``WR_REQ``, ``RD_REQ`` and sparse ``WR_PART`` in turn) wait for
+   the next access to complete. Every ``WR_REQ`` and ``RD_REQ`` must pass and
+   every sparse ``WR_PART`` must be dropped, which holds only under the reset
+   values (``OPCODE_EN`` 0x7F, ``CHECK_CTRL`` 0). The first header must be the
+   first to start after the completion.
+6. ``OPCODE_EN``, ``CHECK_CTRL``, ``ERR_MASK`` and ``ERR_STATUS`` are read
+   back during 300 cycles of traffic, which would also show a late landing of
+   the old link copy.
+
+The checks of Section 1.3 stay on throughout, among them ``apb_pready`` low
+in the reset. A cut access has no response and is not judged. A cut clear
+of ``ERR_STATUS`` may act until one APB cycle after the cut, and a cut write
+of ``OPCODE_EN`` or ``CHECK_CTRL`` may leave either value in the link copy
+until the next access completes. When a reset starts before the first access
+after an earlier one has completed, the window of Section 4 in which headers
+may be checked against either enable value runs from 40 cycles before the
+end of the earlier reset.
+
+The access kinds are listed below with the APB cycles at which the run cut
+them.
+
+========================================  =============  =================  =====
+Access                                    Earlier reset  Cut at APB cycles  Cases
+========================================  =============  =================  =====
+write of 0x7C to ``OPCODE_EN``            no             0 to 7             9
+write of 1 to ``CHECK_CTRL``              yes            0 to 11            13
+write of 0x55 to ``ERR_MASK``             no             0 to 2             4
+write of 0x7F to ``ERR_STATUS``           yes            0 to 11            13
+read of ``ID``                            no             0 to 2             4
+read of ``OPCODE_EN``                     yes            0 to 11            13
+read of ``ERR_STATUS``                    no             0 to 2             4
+read of ``CHECK_CTRL``                    yes            0 to 11            13
+read of ``ERR_LOG`` (snapshot)            no             0 to 6             8
+read of ``PKT_PASS`` (snapshot)           yes            0 to 14            16
+read of ``PKT_DROP`` (snapshot)           no             0 to 6             8
+read of ``ALLOC_COUNT`` (snapshot)        yes            0 to 14            16
+read of 0x7EC (unmapped)                  no             0 to 2             4
+read of 0x024 (unmapped)                  yes            0 to 11            13
+write of ``ID`` (read-only)               no             0 to 2             4
+write of ``PKT_DROP`` (read-only, link)   yes            0 to 11            13
+========================================  =============  =================  =====
+
+7.4 Results of the cut accesses
+-------------------------------
+
+The sign-off bench check on release 1.2's RTL
+(``--only lock,design,bench``) passes all twelve runs, 16 of 16 items, with
+``bench_rx_bits_per_cycle`` 256 and ``bench_latency_cycles`` 8. The run
+``apb_reset,first_access,cut_access`` takes 149,126 cycles and 0.84 s of
+Verilator run time, and the twelve runs take 2.2 s together, well inside the
+40 s that the bench is given for all runs. Of the 155 cases, 16 cut the access
+with its setup, 16 in the setup cycle, 91 in a wait state and 16 in the cycle
+with ``apb_pready`` high, and 16 completed first. The next access took 7 to 12
+wait states, the first header of each stream started 0.009 to 0.938 ns after
+its completion, and all 3,720 stream headers had the outcome that the reset
+values give. Built in Icarus Verilog 13 (``-g2012``), ``cut_access`` run
+alone passes with the same 155 cases. Sign-off's gate-level simulation
+(``--only gatesim``) of run 031's synthesized and final netlists passed all
+24 items, the combined run on each netlist from three seeds and with every
+flop starting at one among them, in 313 s.
+
+The sign-off coverage and mutant checks (``--only coverage,mutants``) on the
+same RTL and bench measure 100% of lines (688 of 688) and 99.4% of branches (316
+of 318), with the two misses of Section 5.4. The default draw catches 29 of
+30 mutants and 20 of 20 control mutants. Its survivor is still the snapshot
+request flag held clear of Section 5.5 (``respond`` held at 1 as the
+condition that clears ``request_sent``).
+
+Two faults were made by hand in scratch copies of ``lpd_regs``. The twelve
+runs without ``cut_access`` pass on both. With it, each fails the combined
+run and passes the other eleven, as the table below shows for a build with
+the flags of the sign-off bench check.
+
+=====================================================  ==============================================================
+Fault                                                  First failure in ``apb_reset,first_access,cut_access``
+=====================================================  ==============================================================
+``request_sent`` without its reset                     the next access after a read of ``ERR_LOG`` cut at APB cycle
+                                                       2, a read of ``PKT_DROP``, never completes: ``APB access to
+                                                       018 did not complete``
+``apb_pready`` loaded from ``respond`` in the reset    ``apb_pready not low in the APB reset``, once in the pass of
+                                                       each of the 16 kinds (16 mismatches)
+=====================================================  ==============================================================
+
+The first fault sets the request flag at the reset's first edge when the
+read is cut in ``ACCESS_SNAPSHOT`` just before its request, and the next
+snapshot read then waits for a request that is never sent. The second shows
+when the reset's first edge meets a cycle in which the block would respond.

@@ -20,7 +20,7 @@ module rusel_lpd_tb;
   localparam int  EVENT_CYCLES   = 9;        // first slot of a lone drop to its event request, 2 cycles of margin
   localparam int  APB_WAIT_LIMIT = 400;
   localparam int  ERROR_LIMIT    = 30;
-  localparam int  CYCLE_MAX      = 200000;   // watchdog, in link cycles
+  localparam int  CYCLE_MAX      = 400000;   // watchdog, in link cycles
   localparam int  GEN_MAX        = 32768;
   localparam int  ALLOC_MAX      = 8192;
   localparam int  TRANSFER_MAX   = 8192;
@@ -211,6 +211,7 @@ module rusel_lpd_tb;
   int           pk_case         [GEN_MAX];   // model case, -1 for none
   int           pk_ready_phase  [GEN_MAX];   // alloc_ready needed in the start cycle, -1 any
   logic         pk_seen         [GEN_MAX];   // case packet reached the fabric
+  logic         pk_passed       [GEN_MAX];   // every beat taken by the fabric
   int           pk_total;
 
   int send_queue   [$];
@@ -265,6 +266,7 @@ module rusel_lpd_tb;
     pk_case[g]         = -1;
     pk_ready_phase[g]  = -1;
     pk_seen[g]         = 1'b0;
+    pk_passed[g]       = 1'b0;
     return g;
   endfunction
 
@@ -673,6 +675,13 @@ module rusel_lpd_tb;
   logic       background_stop;
   logic       background_busy;
   int         background_reads;
+  logic       cut_armed;       // request cut_id is cut cut_offset APB cycles after its setup
+  int         cut_id;
+  int         cut_offset;
+  int         cut_length;
+  int         cut_cycle;
+  logic       cut_taken;
+  int         cut_place;
 
   // ==========================================================================
   // Sequence tasks
@@ -970,6 +979,7 @@ module rusel_lpd_tb;
         fab_beat      = 0;
         fab_head_seen = 1'b0;
         passed_total++;
+        pk_passed[g]  = 1'b1;
       end
     end
   endtask
@@ -1462,6 +1472,11 @@ module rusel_lpd_tb;
       pending_enable = (address == REG_OPCODE_EN) ? rq_wdata[id][6:0] : apb_enable;
       pending_sparse = (address == REG_CHECK_CTRL) ? rq_wdata[id][0] : apb_sparse;
     end
+    if (cut_armed && id == cut_id) begin
+      cut_cycle = 0;
+      if (cut_offset == 0)
+        apb_cut();
+    end
   endtask
 
   task automatic apb_complete();
@@ -1473,6 +1488,8 @@ module rusel_lpd_tb;
     rq_error[id] = apb_pslverr;
     rq_end[id]   = apb_now + APB_PERIOD / 2.0;
     rq_waits[id] = apb_waits;
+    if (cut_armed && id == cut_id)
+      cut_armed = 1'b0;
     if (rq_kind[id] != KIND_CASE)
       check_access(id);
     if (rq_write[id]) begin
@@ -1551,10 +1568,32 @@ module rusel_lpd_tb;
     apb_reset_clear       = clear_open(7'h7F, apb_now, 1'b1);
     enable_alt            = 7'h7F;
     sparse_alt            = 1'b0;
-    enable_uncertain_from = apb_now + length * APB_PERIOD - 40.0 * link_period;
+    // a reset before the refresh of an earlier one keeps its start
+    if (apb_now + length * APB_PERIOD - 40.0 * link_period < enable_uncertain_from)
+      enable_uncertain_from = apb_now + length * APB_PERIOD - 40.0 * link_period;
     if (apb_phase != PHASE_IDLE)
       mismatch("bench reset the APB domain during an access");
     apb_phase = PHASE_IDLE;
+  endtask
+
+  // The reset is asserted at this falling edge and the access is dropped
+  // unfinished, as by a master that is reset with the slave
+  task automatic apb_cut();
+    int id;
+    id        = apb_current;
+    cut_armed = 1'b0;
+    cut_taken = 1'b1;
+    if (apb_phase == PHASE_ACCESS)
+      cut_place = apb_pready ? 3 : 2;
+    else
+      cut_place = (cut_cycle == 0) ? 0 : 1;
+    rq_end[id] = apb_now;
+    if (rq_clear[id] >= 0)
+      clear_close(rq_clear[id], apb_now + APB_PERIOD, -1.0);
+    apb_phase   = PHASE_IDLE;
+    apb_current = -1;
+    apb_reset_begin(cut_length);
+    rq_done[id] = 1'b1;
   endtask
 
   task automatic apb_reset_end();
@@ -1579,6 +1618,11 @@ module rusel_lpd_tb;
   always @(negedge apb_pclk) begin
     apb_now = $realtime;
     apb_reset_control();
+    if (apb_presetn && cut_armed && cut_cycle >= 0) begin
+      cut_cycle++;
+      if (cut_cycle == cut_offset)
+        apb_cut();
+    end
     if (!apb_presetn) begin
       if (apb_now > apb_reset_time + APB_PERIOD / 2.0 && apb_pready !== 1'b0)
         mismatch("apb_pready not low in the APB reset");
@@ -4048,6 +4092,231 @@ module rusel_lpd_tb;
   endtask
 
   // ==========================================================================
+  // Run: cut_access
+  // ==========================================================================
+  // An APB reset in traffic cuts one access short at a chosen APB cycle of
+  // it. WR_REQ is disabled in the link copy before each case, so every header
+  // that starts at the completion of the next access must be judged by the
+  // reset values (OPCODE_EN 0x7F, CHECK_CTRL 0).
+  localparam int CUT_KINDS  = 16;
+  localparam int CUT_STREAM = 24;
+
+  logic        ca_write   [CUT_KINDS];
+  logic [11:0] ca_address [CUT_KINDS];
+  logic [31:0] ca_data    [CUT_KINDS];
+  string       ca_name    [CUT_KINDS];
+  int          ca_cases;
+  int          ca_places  [4];
+  int          ca_headers;
+  int          ca_waits_min;
+  int          ca_waits_max;
+  real         ca_gap_min;
+  real         ca_gap_max;
+
+  task automatic cut_kind(int kind, logic write, logic [11:0] address, logic [31:0] data, string name);
+    ca_write[kind]   = write;
+    ca_address[kind] = address;
+    ca_data[kind]    = data;
+    ca_name[kind]    = name;
+  endtask
+
+  task automatic cut_access_case(int kind, int offset, logic twice, output logic cut);
+    int          next_kinds [9] = '{5, 8, 9, 12, 2, 10, 11, 14, 4};
+    int          length;
+    int          delay;
+    logic        poke;
+    int          next_kind;
+    string       name;
+    int          id;
+    int          next;
+    int          g;
+    int          stream [CUT_STREAM];
+    int          missing;
+    real         gap;
+    logic        held;
+    logic [31:0] data;
+
+    length = 1 + (3 * offset + kind) % 8;
+    delay  = offset % 3;
+    poke   = offset[0] ^ kind[0];
+
+    // A snapshot read cut short can leave request state behind that only a
+    // later snapshot read runs into, so one follows each
+    if (kind >= 8 && kind <= 11)
+      next_kind = 8 + (offset + kind) % 4;
+    else
+      next_kind = next_kinds[(offset + kind) % 9];
+
+    name = $sformatf("%s cut at APB cycle %0d by a %0d-cycle APB reset", ca_name[kind], offset, length);
+    if (twice)
+      name = {name, " after an earlier reset"};
+    name = $sformatf("%s, then %s %0d cycles after it", name, ca_name[next_kind], delay);
+    if (poke)
+      name = {name, ", bus driven in the reset"};
+
+    // WR_REQ disabled in the link copy, shown by one drop
+    write_enable(7'h7D);
+    apb_write(REG_ERR_MASK, 32'h7F);
+    g = write_request(16);
+    send(g);
+    while (pk_number[g] < 0)
+      link_wait(1);
+
+    // traffic through the reset
+    traffic_start(1000000);
+    link_wait(random_range(0, 40));
+    if (twice) begin
+      apb_reset_request = random_range(1, 5);
+      while (apb_presetn)
+        link_wait(1);
+    end
+
+    // access cut short, or a reset right after it
+    cut_offset = offset;
+    cut_length = length;
+    cut_cycle  = -1;
+    cut_taken  = 1'b0;
+    id         = apb_push(ca_write[kind], ca_address[kind], ca_data[kind], KIND_PLAIN);
+    cut_id     = id;
+    cut_armed  = 1'b1;
+    wait_request(id);
+    cut = cut_taken;
+    if (cut) begin
+      ca_places[cut_place]++;
+    end else begin
+      apb_reset_request = length;
+      while (apb_presetn)
+        link_wait(1);
+    end
+
+    // next access, queued in the reset
+    apb_poke      = poke;
+    apb_idle_left = delay;
+    next = apb_push(ca_write[next_kind], ca_address[next_kind], ca_data[next_kind], KIND_PLAIN);
+
+    // stream ahead of the traffic, held while the link copy is uncertain
+    traffic_until = cycle;
+    while (!enable_uncertain() && !rq_done[next])
+      link_wait(1);
+    held = link_enable != 7'h7F;
+    if (rq_done[next])
+      mismatch($sformatf("%s: access completed before the link copy became uncertain", name));
+    for (int k = 0; k < CUT_STREAM; k++) begin
+      case (k % 3)
+        0:       stream[k] = write_request(16);
+        1:       stream[k] = read_request(random_range(1, 256));
+        default: stream[k] = sparse_write(random_range(2, 15));
+      endcase
+      pk_slot[stream[k]] = (k == 0) ? 0 : -1;
+    end
+    for (int k = CUT_STREAM - 1; k >= 0; k--)
+      send_queue.push_front(stream[k]);
+
+    wait_request(next);
+    apb_poke = 1'b0;
+    if (rq_error[next] !== 1'b0 && rq_error[next] !== 1'b1)
+      mismatch($sformatf("%s: unknown apb_pslverr", name));
+    if (rq_waits[next] < ca_waits_min)
+      ca_waits_min = rq_waits[next];
+    if (rq_waits[next] > ca_waits_max)
+      ca_waits_max = rq_waits[next];
+    if (held) begin
+      expect_first(stream[0], rq_end[next]);
+      gap = verdict_early[pk_number[stream[0]]] - rq_end[next];
+      if (gap < ca_gap_min)
+        ca_gap_min = gap;
+      if (gap > ca_gap_max)
+        ca_gap_max = gap;
+    end
+
+    // requests pass and sparse writes fail under the reset values
+    while (pk_number[stream[CUT_STREAM-1]] < 0)
+      link_wait(1);
+    link_wait(SETTLE_CYCLES + 24);
+    missing = 0;
+    for (int k = 0; k < CUT_STREAM; k++) begin
+      if ((k % 3) != 2 && !pk_passed[stream[k]])
+        missing++;
+      if ((k % 3) == 2 && pk_passed[stream[k]])
+        mismatch($sformatf("%s: sparse WR_PART %0d of the stream passed", name, k));
+    end
+    if (missing > 0)
+      mismatch($sformatf("%s: %0d of %0d WR_REQ and RD_REQ headers from the completion at %0.3f ns not passed",
+                         name, missing, 2 * CUT_STREAM / 3, rq_end[next]));
+    ca_cases++;
+    ca_headers += CUT_STREAM;
+
+    // registers that the reset sets, read beside traffic that would show a
+    // late landing of the old link copy
+    traffic_start(300);
+    apb_read(REG_OPCODE_EN, data);
+    apb_read(REG_CHECK_CTRL, data);
+    apb_read(REG_ERR_MASK, data);
+    apb_read(REG_ERR_STATUS, data);
+    while (cycle < traffic_until)
+      link_wait(1);
+  endtask
+
+  task automatic run_cut_access();
+    logic cut;
+    int   first;
+    traffic_start(0);
+    background_end();
+    fab_drop_permille = 20;
+    fab_stop          = 1'b0;
+    set_mix(6, 24, 12, 12, 30, 6, 10);
+    error_permille    = 120;
+    sparse_permille   = 100;
+    open_target       = 16;
+    bytes_max         = 1024;
+    wait_active();
+    settle();
+
+    cut_kind(0,  1'b1, REG_OPCODE_EN,   32'h0000_007C, "write of OPCODE_EN");
+    cut_kind(1,  1'b1, REG_CHECK_CTRL,  32'h0000_0001, "write of CHECK_CTRL");
+    cut_kind(2,  1'b1, REG_ERR_MASK,    32'h0000_0055, "write of ERR_MASK");
+    cut_kind(3,  1'b1, REG_ERR_STATUS,  32'h0000_007F, "write of ERR_STATUS");
+    cut_kind(4,  1'b0, REG_ID,          32'h0,         "read of ID");
+    cut_kind(5,  1'b0, REG_OPCODE_EN,   32'h0,         "read of OPCODE_EN");
+    cut_kind(6,  1'b0, REG_ERR_STATUS,  32'h0,         "read of ERR_STATUS");
+    cut_kind(7,  1'b0, REG_CHECK_CTRL,  32'h0,         "read of CHECK_CTRL");
+    cut_kind(8,  1'b0, REG_ERR_LOG,     32'h0,         "read of ERR_LOG (snapshot)");
+    cut_kind(9,  1'b0, REG_PKT_PASS,    32'h0,         "read of PKT_PASS (snapshot)");
+    cut_kind(10, 1'b0, REG_PKT_DROP,    32'h0,         "read of PKT_DROP (snapshot)");
+    cut_kind(11, 1'b0, REG_ALLOC_COUNT, 32'h0,         "read of ALLOC_COUNT (snapshot)");
+    cut_kind(12, 1'b0, 12'h7EC,         32'h0,         "read of 0x7EC (unmapped)");
+    cut_kind(13, 1'b0, 12'h024,         32'h0,         "read of 0x024 (unmapped)");
+    cut_kind(14, 1'b1, REG_ID,          32'h1234_5678, "write of ID (read-only)");
+    cut_kind(15, 1'b1, REG_PKT_DROP,    32'h0000_0003, "write of PKT_DROP (read-only, link)");
+    ca_cases     = 0;
+    ca_headers   = 0;
+    ca_waits_min = APB_WAIT_LIMIT;
+    ca_waits_max = 0;
+    ca_gap_min   = NEVER;
+    ca_gap_max   = 0.0;
+    for (int p = 0; p < 4; p++)
+      ca_places[p] = 0;
+
+    // one pass over the APB cycles of each access, ending with the first
+    // case in which it completes before the cut; odd kinds are the first
+    // access after an earlier reset
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      first = ca_cases;
+      cut   = 1'b1;
+      for (int offset = 0; cut; offset++)
+        cut_access_case(kind, offset, kind[0], cut);
+      if (kind[0])
+        $display("cut_access: %s after an earlier reset, cut at APB cycles 0 to %0d", ca_name[kind], ca_cases - first - 2);
+      else
+        $display("cut_access: %s, cut at APB cycles 0 to %0d", ca_name[kind], ca_cases - first - 2);
+    end
+
+    $display("cut_access: %0d cases, cut with the setup %0d, in the setup cycle %0d, in a wait state %0d, with apb_pready %0d; next access %0d to %0d wait states; first stream header %0.3f to %0.3f ns after its completion; %0d stream headers",
+             ca_cases, ca_places[0], ca_places[1], ca_places[2], ca_places[3], ca_waits_min, ca_waits_max,
+             ca_gap_min, ca_gap_max, ca_headers);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   task automatic finish_run();
@@ -4192,6 +4461,9 @@ module rusel_lpd_tb;
     background_stop       = 1'b0;
     background_busy       = 1'b0;
     background_reads      = 0;
+    cut_armed             = 1'b0;
+    cut_id                = -1;
+    cut_cycle             = -1;
     set_mix(4, 24, 12, 12, 30, 6, 12);
     error_permille        = 0;
     beat_limit_permille   = 900;
@@ -4254,6 +4526,8 @@ module rusel_lpd_tb;
       run_check_reset();
     else if (name == "first_access")
       run_first_access();
+    else if (name == "cut_access")
+      run_cut_access();
     else
       finish_fail({"unknown test ", name});
   endtask
