@@ -100,10 +100,9 @@ Release 1.2's open items are listed below.
 | Release run from a clean clone | run 031 ran in a working copy, with `make swap` added after its first sign-off (setup -5.3 ps at SS) | a clean clone of 4fc31b3 (run 032) gave the same databases as run 031 through the clock tree and the same DEF and guides after global routing; it was not routed further, since two detailed routes of this block at once exceed the machine's memory |
 | ECO route DRT-1231 | 1 stop in run 031, at the SI pin of `u_egress.skid_beat[0][201]` | as in release 1.0 (ECO document, section 7.1); the retry took 42 min |
 | Router's last count after the ECO route | 627 markers in run 031 | as in release 1.0 (ECO document, section 7.2); sign-off's routing check counts 0 |
-| Swap margin | 10 ps at SS against the flow's extraction | the flow's extraction gave sign-off's -5.3 ps on the one path swapped; other paths were not compared |
-| Snapshot read after an APB reset | its wait for the link copy is not shown to be needed | on release 1.1's RTL a first read of `ERR_LOG` completed after the refresh in every case tried, so `first_access` cannot tell that part of the mend from release 1.1's behaviour |
-| Bench gap | not simulated | an APB reset that cuts an access short |
-| Integration notes | sections 6, 7 and 9 to 11 give release 1.0's figures (run 027) | reset counts, static drop, power split and the views' own figures were not written again for run 031; its clock, port and scan figures are in sections 4, 5 and 8 |
+| Snapshot read after an APB reset | its wait for the link copy is not shown to be needed | after an APB reset the snapshot request and the refresh of the link copy cross on the same APB edge, so in simulation the refresh always lands before the read completes; 360 cases of a first snapshot read (`ERR_LOG` and the three counters, 0 to 4 APB cycles after a reset, some after a cut access), run outside the bench, passed on release 1.1's RTL as on release 1.2's |
+| Latency behind a dropped header | not checked by the bench | the latency test sends only passing headers; the 8 cycles of a header after a flit whose second header is dropped were measured only in a directed simulation outside the bench (verification plan, section 4) |
+| Integration notes | the damaged-copy demonstration of the view checks and the run times of `make views` are run 027's | not repeated on run 031; every other figure of sections 4 to 11 is run 031's |
 
 **Release 1.0 is commit 4a3dc6d**, by run 027 (`runs/027_release.rst`): one
 `make signoff NUM_CORES=8` from a clean clone of it, which gave SIGNOFF PASS
@@ -133,7 +132,7 @@ Release 1.1's open items are listed below.
 | Release run in stages | the ECO's stages of run 028 ran at five commits between ad77f2b and 969a4af | the stages were run as their scripts were fixed; the scripts of each stage did not change after it ran, apart from the repair cells' prefix and the summary (`runs/028_release_base.rst`) |
 | Local check of the ECO's routes | 5 markers in the areas around the new cells that release 1.0 lacks, after each route, not classified | at the scripts of run 028 no new marker failed the stage; the check now fails on any new marker outside the classes measured to depend on the checker's box (ECO document, sections 4.1 and 4.3), and whether run 028's five fall in them is not known, since their marker files were not kept; sign-off's routing check counts 0 |
 | Bounds of the ECO's goals | derived from a patch of 144 cells; the present patch has 171 and the route releases nets | measured figures lie inside the bounds (183 cells added, 596 nets rerouted against 696); the derivation was not redone |
-| Port timing of the ECO's layout | not written | `make eco-integration-report` was not run; section 5 of the integration notes holds release 1.0's figures |
+| Port timing of the ECO's layout | not written | `make eco-integration-report` was not run; section 5 of the integration notes holds release 1.2's figures |
 | Bench gaps | not simulated | an APB reset that cuts a `CHECK_CTRL` write short; writes in every APB cycle up to `rx_active` after a link reset (verification plan, section 6.3) |
 
 Release 1.0's open items, with `signoff/pending` empty. The supply points
