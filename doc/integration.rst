@@ -12,9 +12,11 @@ must provide and may rely on. Port behaviour is in the Rusel-LPD Interface
 Specification.
 
 The figures of Sections 4 to 11 come from run 031, release 1.2's layout,
-which passed sign-off in both modes (SIGNOFF PASS). The few that were not
-measured again on it are named in the text as those of run 027, release
-1.0's release run (one ``make signoff`` from a clean clone of 4a3dc6d).
+which passed sign-off in both modes (SIGNOFF PASS). Run 033, release 1.2's
+release run (one ``make signoff`` from a clean clone of 270e2b2), gave the
+same final layout, the same sign-off figures and the same tables of ``make
+integration-report``. The few figures that were not measured again are
+named in the text as those of run 027, release 1.0's release run.
 Section 13 compares the two releases. Clock and port figures are written by
 ``make integration-report`` (``scripts/integration_timing.tcl`` and
 ``scripts/integration_report.tcl``), with the sign-off parasitics of each
@@ -568,9 +570,8 @@ reason of the ``scan_out`` false path taken out         ``sdc/func/reasons``
 reference pin renamed to one not in the design          read error (STA-0130) and an unmatched pin
 ======================================================  ===================================================
 
-On run 027's database ``make views`` took 13.3 minutes and ``make
-check-views`` 5.0 minutes, with 4 threads, beside two sign-off runs. These
-times were not measured again on run 031. The GDS is copied from the flow,
+On run 033's database ``make views`` took 6.0 minutes and ``make
+check-views`` 2.9 minutes, with 4 threads, beside a sign-off run. The GDS is copied from the flow,
 and neither it nor the netlists are checked by ``make check-views``.
 
 12. Release 1.1
@@ -668,8 +669,8 @@ longest chain still takes 514 cycles.
 13.3 Timing and clocks
 ----------------------
 
-The table below compares the figures of run 031, release 1.2's layout,
-with release 1.0's in run 027. Slacks are sign-off's, and the clock figures
+The table below compares the figures of release 1.2's layout (runs 031
+and 033, which agree) with release 1.0's in run 027. Slacks are sign-off's, and the clock figures
 are the clock report's.
 
 ==========================================  ============  ============
@@ -683,6 +684,6 @@ Port registers, worst from mean, SS (ps)    46.7          24.2
 Clock-pin slew, SS (ps)                     53.1          54.8
 ==========================================  ============  ============
 
-Sections 4 to 11 give run 031's figures, apart from the few named there as
-run 027's. Those of Sections 4, 5 and 8 come from ``make
+Sections 4 to 11 give the figures of runs 031 and 033, apart from the few
+named there as run 027's. Those of Sections 4, 5 and 8 come from ``make
 integration-report`` on its final layout with sign-off's SPEF.

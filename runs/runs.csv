@@ -29,3 +29,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell and 
 030_eco_proven,2026-12-25,52c2ae1,final after release 1.1 ECO on run 027 (logic proven; route and repair route at 0 in the router's count on their only attempt; sign-off 27 passed with crossings and frozen failing on configuration and fixed by 420e66b and 969a4af; record not run),4.2,,8.6,0,0,17112.4,79.5,46.6,53.1
 031_release_1_2,2026-12-25,bfd7137,final after ECO and VT swaps (release 1.2's layout: make final in a working copy of b6fe505; ECO route attempt 1 stopped on DRT-1231 and the router's last count 627 on attempt 2; first sign-off FAIL on setup -5.3 ps at SS; make swap at 7336c19 gave 12 cells SLVT; sign-off PASS 28 with --record and --release PASS 29; own checks PASS; views checked),18.5,,5.2,0,0,17108.6,68.5,24.2,54.8
 032_clean_clone,2026-12-25,4fc31b3,global route (clean clone: synthesis to clock tree databases equal to run 031's by checksum; global route DEF and guides equal; not routed further),14.0,0.0,,,,,,,
+033_release_1_2,2026-12-26,270e2b2,final after ECO and VT swaps (release 1.2: one make signoff NUM_CORES=8 from a clean clone of 270e2b2 in 214 min; SIGNOFF PASS 28 with --record and own checks PASS; --release PASS 29; views checked; final DEF and netlist byte-identical to run 031 and every sign-off figure equal but the simulation time; ECO route attempt 1 stopped on DRT-1231 and the router's last count 627 on attempt 2),18.5,,5.2,0,0,17108.6,68.5,24.2,54.8

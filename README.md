@@ -8,18 +8,18 @@ drops failed packets whole and passes good ones to the fabric. The block is
 one flat level, `rusel_lpd`, implemented on ASAP7 at 1.0625 GHz (941 ps) with
 22 SRAM macros.
 
-![Routed rusel_lpd, release 1.2 (run 031)](runs/031_release.png)
+![Routed rusel_lpd, release 1.2 (run 033)](runs/033_release.png)
 
-**Status: release 1.2 signed off; releases 1.0 and 1.1 signed off before
-it.** Release 1.2 holds release 1.1's change in `rtl/` and `tb/`, and every
-APB access, the first after an APB reset among them, completes only once the
-link copy of the enables is refreshed (Interface Specification, Section 5),
-which the bench test `first_access` checks. Its layout is a new run of the
-whole flow (run 031): SIGNOFF PASS (28 passed,
-in both modes), every own check passing, setup met by 18.5 ps at SS and
-hold by 5.2 ps at FF, sign-off routing and DRC clean
-(`runs/031_release_1_2.rst`). Run 031 was built in a working copy, not a
-clean clone (open items below).
+**Status: release 1.2 (commit 270e2b2) signed off; releases 1.0 and 1.1
+signed off before it.** Release 1.2 holds release 1.1's change in `rtl/` and
+`tb/`, and every APB access, the first after an APB reset among them,
+completes only once the link copy of the enables is refreshed (Interface
+Specification, Section 5), which the bench test `first_access` checks. Run
+033, one `make signoff` from a clean clone of 270e2b2, gave SIGNOFF PASS (28
+passed, in both modes) and passed every own check, with setup met by 18.5 ps
+at SS and hold by 5.2 ps at FF and sign-off routing and DRC clean
+(`runs/033_release_1_2.rst`). Its final layout and every sign-off figure
+equal those of run 031, the first build of release 1.2 in a working copy.
 
 Release
 1.0 (commit 4a3dc6d) was signed off by run 027, one `make signoff` from a
@@ -51,9 +51,9 @@ report, a review or a failing test.
 
 Each figure names the run that made it (records in `runs/`).
 
-| Target | Specification | Release 1.0 (run 027) | Release 1.1 (run 028) | Release 1.2 (run 031) |
+| Target | Specification | Release 1.0 (run 027) | Release 1.1 (run 028) | Release 1.2 (run 033) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 28 passed (`make signoff` from a clean clone of 4a3dc6d); `--release`: SIGNOFF PASS (29 passed, the record check among them) | PASS, 28 passed (`make base` from a clean clone, then the ECO's stages and `signoff run signoff/rusel_lpd_eco1.toml --record`); `--release`: SIGNOFF PASS (30 passed, the lock and record checks among them) | PASS, 28 passed (`make final` in a working copy, then `signoff run signoff/rusel_lpd.toml --record`); `--release`: SIGNOFF PASS, 29 passed, the lock and record checks among them |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 28 passed (`make signoff` from a clean clone of 4a3dc6d); `--release`: SIGNOFF PASS (29 passed, the record check among them) | PASS, 28 passed (`make base` from a clean clone, then the ECO's stages and `signoff run signoff/rusel_lpd_eco1.toml --record`); `--release`: SIGNOFF PASS (30 passed, the lock and record checks among them) | PASS, 28 passed (`make signoff` from a clean clone of 270e2b2); `--release`: SIGNOFF PASS (29 passed, the lock and record checks among them) |
 | Sustained ingress | 256 bits a cycle | 256 | 256 (bench of the patched copy) | 256 |
 | Flit in to header out | at most 8 cycles | 8 | 8 | 8 |
 | Coverage | at least 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
@@ -83,26 +83,33 @@ The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-**Release 1.2 is commit bfd7137**, by run 031 (`runs/031_release_1_2.rst`):
-`make final NUM_CORES=8` in a working copy whose RTL and flow files were
-b6fe505's, then at 7336c19 the new stage `make swap` and `make final`
-again on the same build, `signoff run signoff/rusel_lpd.toml --record`
-(SIGNOFF PASS, 28 passed), `make own-checks` (PASS), and at bfd7137
-`--release` (SIGNOFF PASS, 29 passed, the lock and record checks among them), `make views` and `make check-views` (pass). The
-commits after bfd7137 add only the run's record, its picture, the runs
-table and the documents. Release 1.1's ECO scripts and patch stay in `eco/`,
-outside the build and CI, and run at commit 04e989b.
+**Release 1.2 is commit 270e2b2**, by run 033 (`runs/033_release_1_2.rst`):
+one `make signoff NUM_CORES=8` from a clean clone of it (214 min), which gave
+SIGNOFF PASS (28 passed) with `--record` and passed every own check, then at
+the same build `signoff run signoff/rusel_lpd.toml --release` (SIGNOFF PASS,
+29 passed, the lock and record checks among them), `make views`, `make
+check-views` (pass) and `make integration-report`. The views are built into
+`build/views` and are not committed; their manifest names 270e2b2. Run 031
+(`runs/031_release_1_2.rst`), built earlier in a working copy, gave the same
+final DEF and netlist and the same sign-off figures.
+
+The commits after 270e2b2 add the bench test `cut_access` (`tb/` and
+`design.json`), the records of run 033 and documents; no file that the flow
+or the views read changed. On release 1.2's RTL and run 031's netlists the
+new test passes sign-off's bench, coverage, mutant and gate-level checks
+(verification plan, section 7.4); a full sign-off with it was not run.
+Release 1.1's ECO scripts and patch stay in `eco/`, outside the build and
+CI, and run at commit 04e989b.
 
 Release 1.2's open items are listed below.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release run from a clean clone | run 031 ran in a working copy, with `make swap` added after its first sign-off (setup -5.3 ps at SS) | a clean clone of 4fc31b3 (run 032) gave the same databases as run 031 through the clock tree and the same DEF and guides after global routing; it was not routed further, since two detailed routes of this block at once exceed the machine's memory |
-| ECO route DRT-1231 | 1 stop in run 031, at the SI pin of `u_egress.skid_beat[0][201]` | as in release 1.0 (ECO document, section 7.1); the retry took 42 min |
-| Router's last count after the ECO route | 627 markers in run 031 | as in release 1.0 (ECO document, section 7.2); sign-off's routing check counts 0 |
+| ECO route DRT-1231 | 1 stop in each of runs 031 and 033, at the SI pin of `u_egress.skid_beat[0][201]` | as in release 1.0 (ECO document, section 7.1); the retry took 42 min in run 031 |
+| Router's last count after the ECO route | 627 markers in runs 031 and 033 | as in release 1.0 (ECO document, section 7.2); sign-off's routing check counts 0 |
 | Snapshot read after an APB reset | its wait for the link copy is not shown to be needed | after an APB reset the snapshot request and the refresh of the link copy cross on the same APB edge, so in simulation the refresh always lands before the read completes; 360 cases of a first snapshot read (`ERR_LOG` and the three counters, 0 to 4 APB cycles after a reset, some after a cut access), run outside the bench, passed on release 1.1's RTL as on release 1.2's |
 | Latency behind a dropped header | not checked by the bench | the latency test sends only passing headers; the 8 cycles of a header after a flit whose second header is dropped were measured only in a directed simulation outside the bench (verification plan, section 4) |
-| Integration notes | the damaged-copy demonstration of the view checks and the run times of `make views` are run 027's | not repeated on run 031; every other figure of sections 4 to 11 is run 031's |
+| Integration notes | the damaged-copy demonstration of the view checks is run 027's | not repeated on runs 031 and 033; every other figure of sections 4 to 11 is run 031's or 033's, and run 033 gave the same tables and views as run 031 |
 
 **Release 1.0 is commit 4a3dc6d**, by run 027 (`runs/027_release.rst`): one
 `make signoff NUM_CORES=8` from a clean clone of it, which gave SIGNOFF PASS
