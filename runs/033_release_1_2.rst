@@ -122,6 +122,17 @@ integration-report INTEGRATION_RUN="run 033"`` wrote the tables of run 031
 again, with only the paths in their headers changed, so the integration
 notes' figures hold for run 033.
 
+At 18ef18e, which adds the bench test ``cut_access`` and changes no file
+that the flow or the views read, ``signoff run signoff/rusel_lpd.toml`` on
+the same build passed as well:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 166 s
+   PASS  gatesim      24 of 24 items passed, 846 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rusel_lpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 5. Layout
 =========
 

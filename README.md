@@ -95,9 +95,10 @@ final DEF and netlist and the same sign-off figures.
 
 The commits after 270e2b2 add the bench test `cut_access` (`tb/` and
 `design.json`), the records of run 033 and documents; no file that the flow
-or the views read changed. On release 1.2's RTL and run 031's netlists the
-new test passes sign-off's bench, coverage, mutant and gate-level checks
-(verification plan, section 7.4); a full sign-off with it was not run.
+or the views read changed. With the new test, `signoff run
+signoff/rusel_lpd.toml` at 18ef18e on run 033's build gave SIGNOFF PASS (29
+passed, the bench, gate-level simulation of both netlists and the record
+check among them).
 Release 1.1's ECO scripts and patch stay in `eco/`, outside the build and
 CI, and run at commit 04e989b.
 
